@@ -44,3 +44,73 @@ these inputs is committed.
 
 Not yet seen failing: the bench's checks of bursts whose last beat has no
 strobe, including the one after a reset.
+
+Scan shift and four-state simulation
+------------------------------------
+
+Both checks were developed on the placed design after scan stitching
+(``build/exp/stitch/wcb_stitched.v``, 12,556 scan flops), because the final
+netlist did not exist yet. On that netlist ``scripts/scan_shift.sh`` passes
+in 101 s and ``scripts/four_state.sh`` in 33 s. The bad inputs were made in
+``build/`` and are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - check
+     - bad input
+     - what it printed or did
+   * - ``scripts/scan_shift.sh``
+     - the stitched netlist rewritten by ``scripts/scan_shift_break.py``:
+       in chain 3 the SI of ``u_merge.core_line_q[10][15]_reg`` moved to
+       the QN of the flop two places before it, and in chain 7 the SE of
+       ``u_ring_ingress.port_data_q[80]_reg`` tied low
+     - exit 1, "chain 3 forks after u_merge.core_line_q[3][15]_reg to
+       u_merge.core_line_q[10][15]_reg, u_merge.core_line_q[12][15]_reg",
+       "716 of 12556 flops on no chain", "chain 7: 38 of 64 bits wrong
+       after 815 flops, first at bit 0 (the pattern never arrives)",
+       "SCAN SHIFT FAIL: 14 of 16 chains shift, 4 faults"
+   * - ``scripts/scan_shift.sh``, wrong clock
+     - the stitched netlist with the CLK of ``apb_pready_reg`` (chain 15)
+       moved to ``clk``, traced only
+     - exit 1, "chain 15 holds 1 flops clocked from clk, expected pclk
+       (first apb_pready_reg)"
+   * - scan testbench, ``scan_en`` settling
+     - the built testbench run with ``+scan_en_wait=9``, so that the first
+       shift edge comes 95 ns after the ``scan_en`` edge
+     - "clock edge at 115.0 ns, 95.0 ns after the scan_en edge", "2 clock
+       edges within 10 cycles of a scan_en edge", "SCAN SHIFT TESTBENCH
+       FAIL"
+   * - ``scripts/four_state.sh``, RTL
+     - an RTL copy (``--rtl``) without the reset of ``bvalid_q`` in
+       ``wcb_axi_ingress``
+     - exit 1, "s_axi_bvalid is x in clk cycle 1 after reset", then
+       ``s_axi_awready`` unknown from cycle 5 on, no DMA response and no
+       ring beat, "RTL FAIL, netlist PASS"
+   * - ``scripts/four_state.sh``, netlist
+     - the stitched netlist with the D of ``s_axi_bvalid_reg`` tied to its
+       own QN, a flop with no reset
+     - exit 1, "netlist: s_axi_bvalid is x in clk cycle 1 after reset",
+       1,685 unknown outputs, "RTL PASS, netlist FAIL"
+   * - both scripts
+     - the default final netlist before it existed, and yosys missing from
+       ``PATH``
+     - exit 1, "cannot read build/flow/results/asap7/wcb/base/6_final.v"
+       and "yosys not found"
+
+The cell models come from the kit's typical-corner Liberty through Yosys
+(``read_liberty``), since the kit's Verilog covers only the RVT flavour and
+needs its specify blocks. Liberty gives the clock gates as a state table,
+which Yosys skips, so ``tb/gate/asap7_icg.v`` holds our own latch model of
+every ICG size. The Verilator shift run is two-state and starts every flop
+from random values, so it cannot show unknowns. The Icarus runs start every
+flop and macro word at X. The RTL run is optimistic (an unknown ``if``
+takes its else branch) and the netlist run is pessimistic, so the netlist
+run is the stronger check of the two.
+
+In the four-state run ``ring_out_beat``, ``s_axi_bresp`` and ``m_axi_wlast``
+are unknown while their valid is low, because they are held in registers
+without a reset. They are checked only while the valid is high. Every valid,
+ready, ``ring_snp_rsp_hit``, ``apb_pready`` and ``apb_pslverr`` is checked in
+every cycle.
