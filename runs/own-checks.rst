@@ -114,3 +114,41 @@ are unknown while their valid is low, because they are held in registers
 without a reset. They are checked only while the valid is high. Every valid,
 ready, ``ring_snp_rsp_hit``, ``apb_pready`` and ``apb_pslverr`` is checked in
 every cycle.
+
+Hand-off views
+--------------
+
+The views build stops on the inputs below. The abstract's pin check was
+also seen failing on the routed ``gcd`` example of OpenROAD-flow-scripts for
+ASAP7, whose supply pins stand on M6. The other bad inputs were copies of
+the clock-stage trial database and of the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - check
+     - bad input
+     - what it printed or did
+   * - ``scripts/views/abstract.tcl``, pin layers
+     - the routed ``gcd`` example, supply pins on M6
+     - exit 1, "VSS (GROUND) stands on M6 in the database"
+   * - ``scripts/views/abstract.tcl``, abstract against database
+     - the trial's abstract with ``apb_paddr[0]`` moved from M4 to M3, put
+       in place of the written file
+     - exit 1, "abstract: pin apb_paddr[0] on M3, database M4",
+       "abstract: 1 pin mismatches"
+   * - ``scripts/views/views_sdc.tcl``
+     - a copy of ``wcb_common.sdc`` without ``set_driving_cell``, and a
+       copy of ``wcb_func.sdc`` without its ``source`` line
+     - exit 1, "has no set_driving_cell line to leave out", and "sources
+       wcb_common.sdc 0 times, expected once"
+   * - ``scripts/views/load.tcl``
+     - a SPEF path that does not exist, an empty Liberty list
+     - exit 1, "no parasitics file /nonexistent.spef", "VIEWS_LIBS names
+       no Liberty file"
+   * - ``flow/views.mk``
+     - ``VIEWS_PARASITICS=estimate``, and the trial database without
+       ``VIEWS_PARASITICS=placement``
+     - make stopped, "VIEWS_PARASITICS is spef or placement, not
+       'estimate'", and "No rule to make target ... 4_1_cts.spef"
