@@ -115,6 +115,139 @@ without a reset. They are checked only while the valid is high. Every valid,
 ready, ``ring_snp_rsp_hit``, ``apb_pready`` and ``apb_pslverr`` is checked in
 every cycle.
 
+Clock, cell and layout checks
+-----------------------------
+
+``scripts/check_clock.tcl``, ``scripts/check_cells.tcl`` and
+``scripts/check_layout.tcl`` are meant for the final routed database. They
+were developed on the database after clock tree synthesis of a clock-stage
+trial (``4_1_cts.odb``, placed, with a tree), because no routed design
+exists yet. Without SPEF the clock check estimates parasitics from
+placement with the platform's ``setRC.tcl``. It runs one openroad session
+for each corner (SS, FF, TT, each with the macro's typical Liberty) and each
+mode. On the trial the six sessions take 2 min 20 s to 2 min 50 s in all
+(21 to 32 s each, two threads). The cell check takes 2 s and the layout
+check 1 s.
+
+The clock check takes the late arrival of the rising edge at every
+register and macro clock pin, with the SDC's 5% derate, as the setup check
+sees it. Insertion is the latest arrival of a clock and skew is its latest
+minus its earliest. The same figures with the derates set to 1 are
+printed beside them and are not judged. On the trial, the insertion at TT
+in ``func`` (336.9 ps at ``u_merge.g_slot[43].deadline_q[6]_reg``) equals
+the maximum latency that ``report_clock_latency`` gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - check
+     - bad input
+     - what it printed or did
+   * - ``scripts/check_clock.tcl``
+     - the trial database as it is
+     - exit 1, "slow func clk insertion 417.9 ps over 350.0 ps at
+       u_merge.g_slot[7].source_q[1]_reg/CLK", "typical func clk skew
+       86.7 ps over 80.0 ps", and in each ``shift`` session "2928 of 12259
+       clock pins have no rising clock arrival"
+   * - ``scripts/check_clock.tcl``
+     - a SPEF written by ``estimate_parasitics -spef_file``, which holds no
+       clock nets
+     - exit 1, "1671 clock tree drivers have no parasitics in
+       build/owncheck/estimated.spef (clk, clkbuf_leaf_0_clk/Y, ...)" in
+       every session. Without that test the insertion would have read
+       204.9 ps at SS, well inside the limit.
+   * - ``scripts/check_clock.tcl``
+     - a missing SPEF, the SS list given as the FF list, no database
+     - exit 1 before any session, "cannot read SPEF ... for the fast
+       corner", "CLOCK_CHECK_LIBS_FAST: ..._SS_... is not a FF library",
+       "CLOCK_CHECK_DB is not set or not readable"
+   * - ``scripts/check_cells.tcl``
+     - a copy of the trial database with 15,000 RVT logic cells swapped
+       for their SLVT twins and ``u_line_buffer.u_data_b1_l3.u_macro``
+       removed, and the synthesized netlist with ``u_release.u_order.u_macro``
+       changed to ``fakeregfile_128x64``
+     - exit 1, "SLVT 18891 of 58563 counted cells, 32.26% (limit 28.0%)",
+       "database: 9 fakeregfile_64x64, ... (expected 10, 0, 0)",
+       "netlist: 9 fakeregfile_64x64, 1 fakeregfile_128x64 (expected 10, 0)"
+   * - ``scripts/check_layout.tcl``
+     - the same copy, with ``ring_in_valid`` moved just east of
+       ``ring_in_core[0]`` and ``clk`` moved 20 um up the west edge
+     - exit 1, "ring_in_core[0] is not east of ring_in_valid", "clk is not
+       the lowest pin of the west edge; clk is 22.64 um from the south
+       edge, outside the 5.0 um corner"
+
+Figures on the trial database, with parasitics estimated from placement
+(late arrivals, ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 15 15 15 15
+
+   * - corner
+     - mode
+     - clock
+     - insertion
+     - skew
+     - port registers from the mean
+     - worst register clock-pin slew
+   * - SS
+     - func
+     - ``clk``
+     - 417.9
+     - 92.0
+     - -26.6
+     - 85.1
+   * - FF
+     - func
+     - ``clk``
+     - 296.1
+     - 87.2
+     - 23.7
+     - 76.0
+   * - TT
+     - func
+     - ``clk``
+     - 336.9
+     - 86.7
+     - 23.9
+     - 77.0
+   * - SS
+     - func
+     - ``pclk``
+     - 142.9
+     - 8.4
+     - 5.1
+     - 20.0
+
+The cell check counts logic cells and ties (LEF classes CORE, CORE TIEHIGH
+and CORE TIELOW) and leaves out fill, decap, taps, endcaps and macros. On
+the trial it finds 3,891 SLVT of 58,563 counted cells (6.64%), ten
+``fakeregfile_64x64`` and no ``fakeregfile_128x64``, in the database and in
+the synthesized netlist. The layout check finds 55.07% utilization (cells,
+ties and macros over the core, against the starting 54%, with no final
+limit in the plan), a 1.4996:1 die, every pin on its side, ``clk`` 2.64 um
+from the south edge, and the 744 ring pins in order.
+
+In ``shift`` the case analysis on ``scan_en`` reaches the SE pin of every
+clock gate. That makes the fall arc's condition of the ICG true, and
+OpenSTA then disables the gate's unconditional rise arc from CLK to GCLK,
+so the 2,928 flops behind the 96 gates get no rising clock at all. With the
+case set on the flops' SE pins only, in a copy of the ``shift`` SDC, every
+clock pin had its arrival and the figures equalled those of ``func``. The
+committed SDC is unchanged, and the clock check fails in ``shift`` until it
+is.
+
+Not judged by these checks, because ``signoff`` judges them: the port
+registers' offset from the mean (sign-off clocks check, 5% of the period),
+clock-pin slew against any SDC limit (electrical check) and against 60 ps
+at TT (clocks check), and signal routing above M7 (routing check). The
+clock check prints the first two as information and reports whether the SDC
+sets a clock-path transition limit. A copy of the ``func`` SDC with
+``set_max_transition -clock_path 60`` was reported as such. The trial's
+figures are not those of the final design, whose tree and routing are not
+built yet.
+
 Hand-off views
 --------------
 
@@ -152,3 +285,34 @@ the clock-stage trial database and of the constraints.
        ``VIEWS_PARASITICS=placement``
      - make stopped, "VIEWS_PARASITICS is spef or placement, not
        'estimate'", and "No rule to make target ... 4_1_cts.spef"
+
+Empty last beats at the response limit
+--------------------------------------
+
+The axi run's case of eight DMA ID 4 bursts, seven of them ending in an
+empty beat behind a closed line held at the ring egress, was run on two
+broken RTL copies in ``build/cov_scratch``. Both failed the axi run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - what it printed
+   * - ``wcb_merge`` with ``m_push_new`` held at 0, so a line that opens
+       with eight owed responses is pushed with a stale slot
+     - "ring_out: DMA ID 4 released line 0b14000040 strobes
+       ffffffffffffffff in cycle 2576 that matches no run of its program
+       order", 1 mismatch, ``BENCH FAIL``
+   * - ``wcb_merge`` with ``!last_live_q[d]`` left out of the owed
+       response choice, so a held closed line no longer holds back the
+       responses of empty last beats
+     - "empty bursts at the limit: 6 B responses for DMA ID 4 while its
+       line was held", and before it the older checks of empty last beats:
+       "s_axi: B for ID 0 burst at 2c400001100 in cycle 1697 before the ring
+       accepted the line holding its last beat", "empty last beat behind a
+       closed line: 1 B responses for DMA ID 0 while its line was held", 13
+       mismatches, ``BENCH FAIL``
+
+The first copy changes only the branch that this case alone reaches in the
+coverage run, so no other run covers it.
