@@ -346,6 +346,40 @@ of 20 in control logic. The survivors are:
    * - ``fetch_turn_q`` alternation stuck
      - performance only, see the open points
 
+Coverage
+--------
+
+The sign-off coverage check (``signoff run signoff/wcb.toml --only
+coverage``) builds the bench with Verilator line and branch coverage and
+runs the ten runs above. It counts 1,015 lines and 454 branches of the RTL,
+each module once however many instances it has, and needs 90% of each.
+
+Before the case below was added, the runs reached every line and 452 of the
+454 branches (99.6%). Both missing arms belong to one case: a DMA line that
+opens and closes in the same merge cycle, because the store that opens it
+brings the responses owed by its ID to eight. The axi run now reaches it on
+DMA ID 4. With the ring egress held, one burst fills a line with two full
+beats and ends in an empty third beat, and five single-beat bursts with no
+strobe follow. Two more bursts are then accepted in consecutive cycles, an
+empty one that brings the ID to the response limit and one that writes a
+single store to a fresh line. No B may leave while the ring egress is held,
+and all eight must be OKAY, in AW order and after the ring has taken both
+lines, once it is freed.
+
+With this case the runs reach 1,015 of 1,015 lines and 454 of 454 branches,
+so the sign-off configuration needs no ``[[coverage.exclude]]`` entry. The
+coverage check took 80 s on four cores, about 60 s of it for the
+instrumented build, and the case adds 139 cycles to the axi run.
+
+The specification does not say where the response of an empty last beat
+goes while the only buffered lines of its ID are closed. We take it as
+following the latest of those lines, as the axi run does for a single empty
+burst behind a closed line.
+The RTL holds such responses until that line is freed, or hands them to the
+next line that the ID opens. There they count toward the eight bursts, so
+that line closes in its merge cycle. The model accepts the close, because it
+accepts every early close.
+
 Open points
 -----------
 

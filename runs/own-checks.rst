@@ -314,5 +314,5 @@ broken RTL copies in ``build/cov_scratch``. Both failed the axi run.
        closed line: 1 B responses for DMA ID 0 while its line was held", 13
        mismatches, ``BENCH FAIL``
 
-The first copy changes only the branch that this case alone reaches in the
-coverage run, so no other run covers it.
+The first copy changes a branch that only this case reaches in the coverage
+run.

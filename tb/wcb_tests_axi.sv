@@ -218,6 +218,42 @@ module wcb_tests_axi;
                      wcb_tb.dma.responses_for(id) - earlier));
   endtask
 
+  // Seven bursts of one ID end in an empty beat while the ID's only line is
+  // closed and held at the stalled ring egress, so none of their responses
+  // can leave. The seventh brings the ID to the response limit, and the
+  // eighth, accepted in the next cycle, writes one store to a fresh line.
+  task automatic empty_bursts_at_limit(int id);
+    logic [43:6] line;
+    wcb_burst    burst;
+    int          earlier;
+    longint      accepted;
+
+    wcb_tb.ring.out_hold = 1;
+    earlier = wcb_tb.dma.responses_for(id);
+    accepted = wcb_tb.dma.aw_accepted;
+
+    // two full beats close the line before the burst's empty last beat
+    line = fresh_line(Cores + id);
+    wcb_tb.dma.push_burst(id, {line, 6'd0}, 2);
+    burst = last_queued();
+    burst.strb[2] = 32'h0;
+    for (int k = 0; k < 5; k++) wcb_tb.dma.push_burst(id, {fresh_line(Cores + id), 6'd0}, 0, 5, 1, 32'h0);
+    wait_dma_accepted();
+
+    wcb_tb.dma.push_burst(id, {fresh_line(Cores + id), 6'd0}, 0, 5, 1, 32'h0);
+    wcb_tb.dma.push_burst(id, {fresh_line(Cores + id), 6'd32}, 0, 5, 1, 32'h00FF_00FF);
+    wait_dma_accepted();
+    if (wcb_tb.dma.aw_accepted - accepted != 8)
+      fail($sformatf("empty bursts at the limit: %0d of 8 bursts accepted", wcb_tb.dma.aw_accepted - accepted));
+    expect_no_b(id, earlier, 100, "empty bursts at the limit");
+
+    wcb_tb.ring.out_hold = 0;
+    wcb_tb.drain("empty bursts at the limit");
+    if (wcb_tb.dma.responses_for(id) != earlier + 8)
+      fail($sformatf("empty bursts at the limit: %0d B responses for DMA ID %0d, expected 8",
+                     wcb_tb.dma.responses_for(id) - earlier, id));
+  endtask
+
   // A response owed to an open line is pending when rst_n alone falls. After
   // the reset the ID's next line is held at the ring egress, and no B may come
   // for it until the ring has taken the line.
@@ -253,6 +289,7 @@ module wcb_tests_axi;
     response_limit();
     random_bready();
     for (int id = 0; id < 8; id += 3) empty_last_beat(id);
+    empty_bursts_at_limit(4);
     wcb_tb.check_counters("axi");
     empty_last_beat_over_reset(5);
     wcb_tb.check_counters("axi after rst_n");
