@@ -71,9 +71,9 @@ set_max_delay -ignore_clock_latency -from [get_ports presetn] 3000
 set_false_path -hold -from [get_ports presetn]
 
 # CLOCK CROSSINGS
-# Every bit that crosses between clk and pclk enters the first stage of a two-flop synchronizer. Until the scan
-# chains are stitched, each scan input repeats its flop's D, so the SI pins of the first stages are bounded alike.
-set sync_inputs [concat [get_pins {*sync_stage1*/D}] [get_pins -quiet {*sync_stage1*/SI}]]
+# Every bit that crosses between clk and pclk enters the D pin of a two-flop synchronizer's first stage. The
+# stage's scan input comes from a flop of its own clock on the chain, so it is timed as any other shift path.
+set sync_inputs [get_pins {*sync_stage1*/D}]
 
 # pclk to clk: the configuration word with its request toggle, and the snapshot request toggle. The clk side loads
 # the word one cycle after it sees the toggle, so word and toggle must land within one clk period of each other.

@@ -7,4 +7,4 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # HOOKS
-export POST_GLOBAL_PLACE_TCL = flow/place_repair.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
