@@ -22,13 +22,18 @@ ORFS_SETTINGS = $(DONT_USE_CELLS) $(NUM_CORES) $(VERILOG_FILES) $(SDC_FILE)
 
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SDC       = $(or $(SDC_FILE),constraints/wcb_flow.sdc)
+SDC_INCLUDES = constraints/wcb_common.sdc
+ROUTE_HOOKS = $(wildcard flow/route_*.tcl)
+FINAL_HOOKS = $(wildcard flow/final_*.tcl)
 NETLIST_RTL = $(or $(VERILOG_FILES),$(RTL_FILES))
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 
-.PHONY: all platform synth floorplan place check-floorplan check-macros \
-  report-place layout-images early ci bench model signoff clean-flow FORCE
+OWN_CHECKS = check-clock check-cells check-layout check-scan check-four-state
+
+.PHONY: all platform synth floorplan place cts grt route final check-floorplan check-macros \
+  report-place layout-images early ci bench model signoff $(OWN_CHECKS) clean-flow FORCE
 .DEFAULT_GOAL := all
 
 all: place check-floorplan
@@ -45,18 +50,40 @@ endef
 $(STAMPS)/platform.sha: FORCE
 	$(call content_stamp,flow/setup_platform.sh flow/macro_derate.tcl,$(FLOW_HOME))
 
+# Synthesis sees only the clock periods of the flow SDC; the rest of the
+# constraints is first read by the scan swap.
 $(STAMPS)/synth.sha: FORCE | $(PLATFORM_COPY)/config.mk
-	$(call content_stamp,$(NETLIST_RTL) $(SDC) flow/config.mk flow/synth.mk flow/synth.tcl \
-	  flow/scan.mk flow/scan_swap.tcl $(STAMPS)/platform.sha,$(ORFS_SETTINGS))
+	@grep -h create_clock $(SDC) > $(STAMPS)/synth_clocks.sdc
+	$(call content_stamp,$(NETLIST_RTL) $(STAMPS)/synth_clocks.sdc flow/config.mk flow/synth.mk \
+	  flow/synth.tcl $(STAMPS)/platform.sha,$(ORFS_SETTINGS))
+
+$(STAMPS)/scan.sha: FORCE | $(RESULTS)/1_2_yosys.v
+	$(call content_stamp,$(RESULTS)/1_2_yosys.v $(SDC) $(SDC_INCLUDES) flow/scan.mk \
+	  flow/scan_swap.tcl $(STAMPS)/platform.sha,$(ORFS_SETTINGS))
 
 $(STAMPS)/floorplan.sha: FORCE | $(RESULTS)/1_synth.odb
-	$(call content_stamp,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc flow/config.mk \
-	  flow/scan.mk flow/scan_swap.tcl flow/floorplan.mk flow/starting_utilization.tcl \
-	  flow/floorplan.tcl flow/pdn.tcl flow/pdn_check.tcl $(STAMPS)/platform.sha,$(ORFS_SETTINGS))
+	$(call content_stamp,$(STAMPS)/scan.sha flow/config.mk flow/floorplan.mk \
+	  flow/starting_utilization.tcl flow/floorplan.tcl flow/pdn.tcl flow/pdn_check.tcl,$(ORFS_SETTINGS))
 
 $(STAMPS)/place.sha: FORCE | $(RESULTS)/2_floorplan.odb
 	$(call content_stamp,$(STAMPS)/floorplan.sha flow/config.mk flow/place.mk \
-	  flow/place_repair.tcl,$(ORFS_SETTINGS))
+	  flow/global_place_post.tcl flow/scan_stitch.tcl flow/clock_port.tcl flow/place_repair.tcl,$(ORFS_SETTINGS))
+
+$(STAMPS)/place_detail.sha: FORCE | $(RESULTS)/3_3_place_gp.odb
+	$(call content_stamp,$(STAMPS)/place.sha,$(ORFS_SETTINGS))
+
+$(STAMPS)/cts.sha: FORCE | $(RESULTS)/3_place.odb
+	$(call content_stamp,$(STAMPS)/place_detail.sha flow/cts.mk flow/cts_pre.tcl \
+	  flow/cts_post.tcl flow/clock_port.tcl,$(ORFS_SETTINGS))
+
+$(STAMPS)/grt.sha: FORCE | $(RESULTS)/4_cts.odb
+	$(call content_stamp,$(STAMPS)/cts.sha flow/route.mk $(ROUTE_HOOKS),$(ORFS_SETTINGS))
+
+$(STAMPS)/route.sha: FORCE | $(RESULTS)/5_1_grt.odb
+	$(call content_stamp,$(STAMPS)/grt.sha,$(ORFS_SETTINGS))
+
+$(STAMPS)/final.sha: FORCE | $(RESULTS)/5_route.odb
+	$(call content_stamp,$(STAMPS)/route.sha flow/final.mk $(FINAL_HOOKS),$(ORFS_SETTINGS))
 
 # TECHNOLOGY SET-UP
 platform: $(PLATFORM_COPY)/config.mk
@@ -66,14 +93,17 @@ $(PLATFORM_COPY)/config.mk: $(STAMPS)/platform.sha
 	@touch $@
 
 # SYNTHESIS
-# Yosys, the ORFS database, the macro check and the scan flop swap.
+# Yosys and the macro check, then the ORFS database with the scan flop swap.
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha | $(PLATFORM_COPY)/config.mk
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | $(PLATFORM_COPY)/config.mk
 	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	tclsh scripts/check_macros.tcl $(RESULTS)/1_2_yosys.v
-	$(ORFS) do-1_3_scan_swap
+	$(ORFS) do-yosys-canonicalize do-yosys
+	tclsh scripts/check_macros.tcl $@
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/scan.sha
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-1_3_scan_swap
 
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -84,13 +114,45 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	MACRO_CHECK_FILE=$@ $(OPENROAD) -no_init -no_splash -exit scripts/check_macros.tcl
 
 # PLACEMENT
-# Through global placement, with placed pins; 3_3_place_gp.odb is the
-# database that the early sign-off run reads.
+# Through global placement, with placed pins and stitched scan chains;
+# 3_3_place_gp.odb is the database that the early sign-off run reads.
 place: $(RESULTS)/3_3_place_gp.odb
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha
 	rm -f $(RESULTS)/3_*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Resizing and detailed placement, the start of the clock tree stage.
+$(RESULTS)/3_place.odb: $(STAMPS)/place_detail.sha
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	rm -f $(RESULTS)/4_*
+	$(ORFS) do-4_1_cts do-4_cts
+
+# ROUTING
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	rm -f $(RESULTS)/5_*
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISHING
+# Metal fill, the final report and the GDS.
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sha
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # CHECKS
 check-macros: $(RESULTS)/3_3_place_gp.odb
@@ -127,11 +189,43 @@ ci: bench place check-floorplan early
 
 # OTHER TARGETS
 bench:
-	signoff run signoff/wcb.toml --only lock,design,bench,mutants
+	signoff run signoff/wcb.toml --only lock,design,bench,mutants,coverage
 
 model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur gcc; }
 	model/murphi/run.sh
 
-signoff:
-	signoff run signoff/wcb.toml
+# SIGN-OFF
+# The signoff command judges the routed design; the own checks cover what it
+# does not measure. Every check runs even when an earlier one fails, and the
+# target fails if any did.
+FINAL_DB = $(RESULTS)/6_final.odb
+
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/wcb.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+check-clock: $(RESULTS)/6_final.gds
+	CLOCK_CHECK_DB=$(FINAL_DB) CLOCK_CHECK_SPEF=$(RESULTS)/6_final.spef \
+	CLOCK_CHECK_LIBS_SLOW="$(call orfs_value,SLOW_LIB_FILES)" \
+	CLOCK_CHECK_LIBS_FAST="$(call orfs_value,FAST_LIB_FILES)" \
+	CLOCK_CHECK_LIBS_TYPICAL="$(call orfs_value,TC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)" \
+	CLOCK_CHECK_DIR=$(REPORTS)/clock_check \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_clock.tcl
+
+check-cells: $(RESULTS)/6_final.gds
+	CELLS_CHECK_DB=$(FINAL_DB) CELLS_CHECK_NETLIST=$(RESULTS)/6_final.v \
+	  $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/check_cells.tcl
+
+check-layout: $(RESULTS)/6_final.gds
+	LAYOUT_CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/check_layout.tcl
+
+check-scan: $(RESULTS)/6_final.gds
+	scripts/scan_shift.sh $(RESULTS)/6_final.v
+
+check-four-state: $(RESULTS)/6_final.gds
+	scripts/four_state.sh $(RESULTS)/6_final.v
+
+include flow/views.mk

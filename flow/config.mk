@@ -31,3 +31,6 @@ include flow/synth.mk
 include flow/scan.mk
 include flow/floorplan.mk
 include flow/place.mk
+include flow/cts.mk
+include flow/route.mk
+include flow/final.mk

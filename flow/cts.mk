@@ -1,0 +1,14 @@
+# CLOCK TREE
+# The tree is built from the clock pin at the southwest corner with LVT
+# BUFx12 only. Its repair waits for POST_CTS_TCL, which reads the flow SDC
+# again with the tree in place.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/cts_pre.tcl
+export POST_CTS_TCL           = flow/cts_post.tcl
+export WCB_FLOW_SDC           = $(SDC_FILE)
+
+# HOLD MARGIN
+# The fast corner is repaired together with the slow one, and sign-off reads
+# extracted parasitics afterwards, so hold is repaired with a margin.
+export HOLD_SLACK_MARGIN = 20
