@@ -316,3 +316,16 @@ broken RTL copies in ``build/cov_scratch``. Both failed the axi run.
 
 The first copy changes a branch that only this case reaches in the coverage
 run.
+
+Scan chains in the floorplan check
+----------------------------------
+
+``scripts/check_floorplan.tcl`` follows each of the 16 chains from
+``scan_in[i]`` through port buffers to ``scan_out[i]`` on the placed
+database. On the stitched ``3_3_place_gp.odb`` it passes with chains of 814
+to 831 flops (clk) and 317 (pclk). On a copy in which the first flop of
+chain 3 had its SI put back on its own D and one pclk flop was moved to the
+clk net, it failed::
+
+    FAIL scan_chains: chain 3 forks or stops after scan_in; chain 15 holds apb_prdata\[4\]_reg on clk; 815 of 12556 scan flops on no chain
+    9 passed, 1 failed

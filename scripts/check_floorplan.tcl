@@ -415,8 +415,9 @@ judge routing_layers [expr { [llength $layer_errors] == 0 }] \
     supply pins on M9" : [join [lrange $layer_errors 0 9] "; "] }]
 
 # SCAN
-# Chains are not stitched yet: each scan flop has SI on the signal of its own
-# D and SE on scan_en. Such flops are counted and reported, and allowed for now.
+# Every flop is a scan flop with SE on scan_en, and sits on exactly one of the
+# 16 chains from scan_in[i] to scan_out[i]: chains 0 to 14 on clk and 15 on
+# pclk, none ending on a synchronizer's first stage.
 # Source of a net through buffers: a port name, or the driving instance pin.
 proc source_of { net } {
   for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
@@ -447,7 +448,6 @@ proc driver_port { net } {
   return $source
 }
 set scan_flops 0
-set unstitched 0
 set scan_errors {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -460,11 +460,8 @@ foreach inst [$block getInsts] {
     if { [driver_port [[$inst findITerm SE] getNet]] != "scan_en" } {
       lappend scan_errors "[$inst getName] SE is not driven from scan_en"
     }
-    set scan_in [[$inst findITerm SI] getNet]
-    if { $scan_in == "NULL" } {
+    if { [[$inst findITerm SI] getNet] == "NULL" } {
       lappend scan_errors "[$inst getName] SI is floating"
-    } elseif { [source_of $scan_in] == [source_of [[$inst findITerm D] getNet]] } {
-      incr unstitched
     }
   }
   if { [regexp {^ICGx} $master] } {
@@ -479,9 +476,82 @@ if { $scan_flops == 0 } {
 judge scan_flops [expr { [llength $scan_errors] == 0 }] \
   [expr { [llength $scan_errors] == 0 ? "$scan_flops scan flops, no other flop; SE from\
     scan_en on every flop and clock gate" : [join [lrange $scan_errors 0 9] "; "] }]
-if { $unstitched > 0 } {
-  puts "NOTE scan_chains: $unstitched of $scan_flops scan flops not stitched yet (SI on their own D)"
+source [file join [file dirname [info script]] .. flow clock_port.tcl]
+
+# Scan inputs and output ports that a net reaches through buffers.
+proc chain_loads { net } {
+  set scan_inputs {}
+  set ports {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "OUTPUT" } {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if { $pin == "SI" } {
+        lappend scan_inputs $iterm
+      } elseif { $pin == "A" && [regexp {^BUF} [[$inst getMaster] getName]] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $scan_inputs $ports]
 }
+
+set chain_errors {}
+set on_chain [dict create]
+set lengths {}
+for { set chain 0 } { $chain < 16 } { incr chain } {
+  set clock [expr { $chain < 15 ? "clk" : "pclk" }]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  while { 1 } {
+    lassign [chain_loads $net] scan_inputs ports
+    if { [llength $scan_inputs] + [llength $ports] != 1 } {
+      lappend chain_errors "chain $chain forks or stops after [expr { $last == "" ? "scan_in" : [$last getName] }]"
+      break
+    }
+    if { [llength $ports] == 1 } {
+      if { [lindex $ports 0] != "scan_out\[$chain\]" } {
+        lappend chain_errors "chain $chain ends on $ports"
+      }
+      break
+    }
+    set last [[lindex $scan_inputs 0] getInst]
+    if { [dict exists $on_chain [$last getName]] } {
+      lappend chain_errors "chain $chain meets [$last getName] a second time"
+      break
+    }
+    dict set on_chain [$last getName] $chain
+    incr length
+    set flop_clock [clock_port [[$last findITerm CLK] getNet]]
+    if { $flop_clock != $clock } {
+      lappend chain_errors "chain $chain holds [$last getName] on $flop_clock"
+    }
+    set net [[$last findITerm QN] getNet]
+    if { $net == "NULL" } {
+      lappend chain_errors "chain $chain stops at [$last getName], QN open"
+      break
+    }
+  }
+  if { $last != "" && [regexp {(sync|release)_stage1} [$last getName]] } {
+    lappend chain_errors "chain $chain ends on a synchronizer's first stage [$last getName]"
+  }
+  lappend lengths $length
+}
+set missing [expr { $scan_flops - [dict size $on_chain] }]
+if { $missing != 0 } {
+  lappend chain_errors "$missing of $scan_flops scan flops on no chain"
+}
+judge scan_chains [expr { [llength $chain_errors] == 0 }] \
+  [expr { [llength $chain_errors] == 0 ? "16 chains of $lengths flops" : [join [lrange $chain_errors 0 9] "; "] }]
 
 puts "$passed passed, $failed failed"
 exit [expr { $failed > 0 }]
