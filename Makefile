@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 WORK_HOME ?= build/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 OPENROAD  ?= openroad
 
 PLATFORM_COPY = build/platform/asap7
@@ -18,7 +18,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
-ORFS_SETTINGS = $(DONT_USE_CELLS) $(NUM_CORES) $(VERILOG_FILES) $(SDC_FILE)
+ORFS_SETTINGS = $(DONT_USE_CELLS) $(VERILOG_FILES) $(SDC_FILE)
 
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SDC       = $(or $(SDC_FILE),constraints/wcb_flow.sdc)
@@ -33,7 +33,7 @@ SHELL := bash
 OWN_CHECKS = check-clock check-cells check-layout check-scan check-four-state
 
 .PHONY: all platform synth floorplan place cts grt route final check-floorplan check-macros \
-  report-place layout-images early ci bench model signoff $(OWN_CHECKS) clean-flow FORCE
+  report-place report-stage layout-images early ci bench model signoff $(OWN_CHECKS) clean-flow FORCE
 .DEFAULT_GOAL := all
 
 all: place check-floorplan
@@ -53,6 +53,7 @@ $(STAMPS)/platform.sha: FORCE
 # Synthesis sees only the clock periods of the flow SDC; the rest of the
 # constraints is first read by the scan swap.
 $(STAMPS)/synth.sha: FORCE | $(PLATFORM_COPY)/config.mk
+	@mkdir -p $(STAMPS)
 	@grep -h create_clock $(SDC) > $(STAMPS)/synth_clocks.sdc
 	$(call content_stamp,$(NETLIST_RTL) $(STAMPS)/synth_clocks.sdc flow/config.mk flow/synth.mk \
 	  flow/synth.tcl $(STAMPS)/platform.sha,$(ORFS_SETTINGS))
@@ -171,8 +172,18 @@ orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 report-place: $(RESULTS)/3_3_place_gp.odb
 	REPORT_DB=$< REPORT_SDC=$(SDC) REPORT_FILE=$(REPORTS)/3_3_place_timing.rpt \
 	PLATFORM_DIR=$(PLATFORM_COPY) REPORT_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/report_place.tcl
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/report_stage.tcl
 	@sed -n '/^tns/,/^wns/p' $(REPORTS)/3_3_place_timing.rpt
+
+# Timing of a later stage at both corners, one session a corner, with the
+# clock tree and placement parasitics: make report-stage STAGE=4_cts
+report-stage: $(RESULTS)/$(STAGE).odb
+	for corner in SLOW FAST; do \
+	  REPORT_DB=$< REPORT_SDC=$(SDC) REPORT_TREE=1 REPORT_FILE=$(REPORTS)/$(STAGE)_$${corner}_timing.rpt \
+	  PLATFORM_DIR=$(PLATFORM_COPY) REPORT_LIBS="$$($(ORFS) print-$${corner}_LIB_FILES | sed -n "s/^$${corner}_LIB_FILES: //p")" \
+	    $(OPENROAD) -no_init -no_splash -threads 2 -exit flow/report_stage.tcl > $(REPORTS)/$(STAGE)_$${corner}.log 2>&1 & \
+	done; wait
+	@grep -H -E '^(tns|wns|worst slack)' $(REPORTS)/$(STAGE)_*_timing.rpt
 
 layout-images: $(RESULTS)/3_3_place_gp.odb
 	LAYOUT_DB=$< LAYOUT_PREFIX=$(WORK_HOME)/wcb_3_3_place_gp QT_QPA_PLATFORM=offscreen \

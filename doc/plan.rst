@@ -525,15 +525,22 @@ Clock gates
 ~~~~~~~~~~~
 
 Each slot's line state and each CAM entry is one register bank behind its
-own ``wcb_clock_gate``, which gives ``2 x LINE_SLOTS`` gates, 128 at the
-default size. About 3,400 of the 9,500 flops are behind a gate.
+own ``wcb_clock_gate``, which gives ``2 x LINE_SLOTS`` gates, 96 at the
+default size. Of the 12,556 flops of the synthesized netlist, 2,928 are
+behind a gate.
 
 Scan
 ~~~~
 
 Every flop is swapped for its scan twin (``SDFHx<n>`` for ``DFFHQNx<n>``)
-before the floorplan, with ``SE`` on ``scan_en``. The chains are stitched after placement in placement
-order.
+before the floorplan, with ``SE`` on ``scan_en``. The chains are stitched
+right after global placement (``flow/scan_stitch.tcl``), so that resizing,
+the clock tree and hold repair see them. The ``clk`` flops are cut into 15
+horizontal bands of equal count, and each chain runs east along the lower
+half of its band and back west along the upper half, so that it starts and
+ends near the scan ports on the west edge. Each synchronizer's first stage
+is followed on its chain by its own second stage, so no chain ends on a
+first stage. Each scan port has a buffer beside it.
 
 .. list-table::
    :header-rows: 1
@@ -544,10 +551,10 @@ order.
      - contents
    * - 0 to 14
      - ``clk``
-     - the ``clk`` flops split evenly, about 600 each
+     - the 12,239 ``clk`` flops split evenly, 814 to 831 each
    * - 15
      - ``pclk``
-     - every ``pclk`` flop, a few hundred
+     - the 317 ``pclk`` flops
 
 No chain mixes the two clocks. In shift every clock gate is open through its
 test enable. The macros are not scanned. The SDC gives each scan port 30% of
@@ -740,21 +747,28 @@ Clock tree
 ----------
 
 The clock enters at the southwest corner, opposite the ring ports and most
-of the loads. A hand-placed trunk of large LVT buffers on M5 and above runs
-from the pin to the centroid of the flops, which the clock script reads
-from the placed design, and the tree builder works below it.
+of the loads. The tree builder (TritonCTS) builds an H-tree of LVT BUFx12
+from the pin, with clock wires estimated on M5. Its first levels are the
+trunk from the corner to the middle of the register mass, and routing gives
+them double spacing.
 
-- The 128 clock gates sit at the leaf level and are fed from the same tree
-  level as the ungated leaf buffers.
-- Each gate is sized for its bank. The RTL instantiates the ICGx2 class,
-  and the clock script upsizes the gates of the 38-flop CAM entries to the
-  ICGx4 class by query.
+- The 96 clock gates stay on the tree builder's own tree for gated sinks,
+  which balances each gated branch against the free registers and puts two
+  buffer levels under each gate. Each gate gets the smallest ICG whose
+  output slew at the slow corner stays within 40 ps (ICGx2 for every gate
+  so far). Gates driving their banks directly at the leaf level were tried
+  and left out (run ``cts-trial2``), because a bank of 23 to 38 flops spread
+  over the unit needs more drive than any ICG has.
+- The macros' clock pins are taken off the clock net before the tree is
+  built, since the builder would give them a tree of their own with the
+  gates. Afterwards each ``rclk`` and ``wclk`` pin (25 fF, about fifty flop
+  clock pins) gets its own leaf buffer beside the macro, fed from the
+  register tree's last-but-one level, at most two added loads a net.
 - Every clock cell is LVT. LVT is the first threshold voltage of the flow,
   so the flops are LVT too.
-- The macros' clock pins hang on the register tree. Each ``rclk`` and
-  ``wclk`` pin loads 25 fF, about fifty flop clock pins, and the two sit
-  0.1 um apart at the top of the pin edge, so each macro gets its own leaf
-  buffer in the channel.
+- After the tree the flow SDC is read again with the tree built, so that
+  port delays count from the mean clock arrival, and setup and hold are
+  repaired at the slow and fast corners with a 10 ps hold margin.
 
 .. list-table::
    :header-rows: 1
@@ -765,7 +779,8 @@ from the placed design, and the tree builder works below it.
      - plan
    * - insertion delay
      - at most 350 ps
-     - about 300 ps (estimate)
+     - 358 ps late-derated at a macro in ``cts-trial2``, to be read on the
+       routed design
    * - skew
      - at most 80 ps
      -

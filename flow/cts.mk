@@ -10,5 +10,7 @@ export WCB_FLOW_SDC           = $(SDC_FILE)
 
 # HOLD MARGIN
 # The fast corner is repaired together with the slow one, and sign-off reads
-# extracted parasitics afterwards, so hold is repaired with a margin.
-export HOLD_SLACK_MARGIN = 20
+# extracted parasitics afterwards, so hold is repaired with a margin. At 20 ps
+# nearly every one of the 12,556 scan input paths needed a buffer, and repair
+# stopped at its buffer limit with input port paths still missing hold.
+export HOLD_SLACK_MARGIN = 10

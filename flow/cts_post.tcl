@@ -159,6 +159,8 @@ if { [env_var_equals WCB_CTS_TREE_ONLY 1] } {
 }
 
 # TIMING REPAIR
-repair_timing_helper
+# The scan input paths alone take about 12,000 hold buffers, a fifth of the
+# cells, which is the repair's default limit.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -80,7 +80,7 @@ reason = "APB reset, asynchronous, into its two-flop reset synchronizer on pclk"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are stitched after synthesis; functional mode holds the scan enable low"
+reason = "scan flops are swapped in after synthesis and the 16 chains are stitched after global placement; functional mode holds the scan enable low"
 
 # POWER
 # Each rail has a bump every 43.2 um across and 54 um up, with the VSS array

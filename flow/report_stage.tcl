@@ -1,5 +1,7 @@
-# Placed timing at the slow corner alone, as sign-off reads it, with the
-# flow's SDC, its derates and placement parasitics. Clocks are still ideal.
+# Timing of a stage's database at one corner, as sign-off reads it, with the
+# flow's SDC and its derates. REPORT_SPEF gives extracted parasitics; without
+# it they are estimated from placement. With REPORT_TREE set to 1 the SDC is
+# read with the clock tree built and clocks are propagated.
 foreach variable {REPORT_DB REPORT_SDC REPORT_LIBS REPORT_FILE PLATFORM_DIR} {
   if { ![info exists ::env($variable)] } {
     puts "ERROR: $variable is not set"
@@ -13,10 +15,21 @@ foreach library $::env(REPORT_LIBS) {
   read_liberty $library
 }
 read_db $::env(REPORT_DB)
+set tree_built [expr { [info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE) == 1 }]
+if { $tree_built } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/derate.tcl
+if { $tree_built } {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { [info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) != "" } {
+  read_spef $::env(REPORT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set report $::env(REPORT_FILE)
 tee -quiet -file $report { report_design_area }
@@ -44,6 +57,7 @@ close $summary
 # SLACK
 tee -quiet -append -file $report { report_tns -digits 1 }
 tee -quiet -append -file $report { report_wns -digits 1 }
+tee -quiet -append -file $report { report_worst_slack -min -digits 1 }
 tee -quiet -append -file $report {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
@@ -57,7 +71,9 @@ proc unit_of { name } {
   return "top:$name"
 }
 set groups [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+foreach {kind delay} {setup max hold min} {
+set groups [dict create]
+foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max 0] {
   set slack [get_property $path slack]
   set start [get_full_name [get_property $path startpoint]]
@@ -79,13 +95,14 @@ dict for {key value} $groups {
   lappend rows [list $key {*}$value]
 }
 set summary [open $report a]
-puts $summary "\nviolating endpoints by unit (count, TNS, WNS, worst path)"
+puts $summary "\n$kind: violating endpoints by unit (count, TNS, WNS, worst path)"
 foreach row [lsort -real -index 3 $rows] {
   lassign $row key count total_slack worst start end
   puts $summary [format "%-40s %6d %10.1f %8.1f  %s -> %s" $key $count $total_slack $worst \
     $start $end]
 }
 close $summary
+}
 
 # WORST PATHS
 tee -quiet -append -file $report {
@@ -94,4 +111,11 @@ tee -quiet -append -file $report {
 }
 tee -quiet -append -file $report {
   report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -digits 1
+}
+tee -quiet -append -file $report {
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1
+}
+tee -quiet -append -file $report {
+  report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end -digits 1
 }
