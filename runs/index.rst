@@ -2,8 +2,7 @@ Runs
 ====
 
 Every run of the flow and of the sign-off that decided something, newest
-last. Flow runs stop at global placement (ORFS stage 3_3) so far, so hold,
-routing overflow and DRC have no figures yet. Setup figures are at the slow
+last. No run has reached detailed routing's end yet, so DRC has no figures. Setup figures are at the slow
 corner (SS, 0.63 V, 100 C) with the flow SDC, 5% derates, the 10% macro
 derate, 28 ps uncertainty and placement parasitics, with ideal clocks.
 
@@ -66,6 +65,24 @@ derate, 28 ps uncertainty and placement parasitics, with ideal clocks.
      - not reached
      - n/a
      - stopped at 12,576 hold buffers
+   * - ``cts-trial2``
+     - 1861ebd, 48 slots
+     - 4_1 tree only, five trials
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - n/a
+     - insertion 358 ps, skew 59 ps (trial g)
+   * - ``full-r1``
+     - 1861ebd, 48 slots
+     - 5_1 global route
+     - -7.1 (one corner a session, after the tree)
+     - -0.02
+     - -10.8 at FF (62 scan input paths)
+     - 0
+     - not reached
+     - 63,610 after the tree
 
 Sign-off runs with ``--only`` on the RTL:
 
@@ -90,8 +107,13 @@ Sign-off runs with ``--only`` on the RTL:
    * - ``mutants-2``
      - 1861ebd, bench d423669
      - 26 of 30 over all modules, 18 of 20 in control logic.
+   * - ``bench-3``
+     - 1861ebd, bench 67d8ea6
+     - lock N/A outside the workspace, design, bench 14 of 14, coverage
+       100% of lines and branches, mutants 26 of 30 and 18 of 20.
 
 Each run that decided something has a record of its own under its name
-(synth-s64, place-r2, place-r6, cts-trial1, bench-mutants), and own-checks lists the
+(synth-s64, place-r2, place-r6, cts-trial1, cts-trial2, full-r1,
+bench-mutants), and own-checks lists the
 bad inputs on which each own check was seen to fail. The layout and
 congestion pictures are from place-r6.
