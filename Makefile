@@ -32,7 +32,7 @@ SHELL := bash
 
 OWN_CHECKS = check-clock check-cells check-layout check-scan check-four-state
 
-.PHONY: all platform synth floorplan place cts grt route final check-floorplan check-macros \
+.PHONY: all platform synth floorplan place cts grt route eco final check-floorplan check-macros \
   report-place report-stage layout-images early ci bench model signoff $(OWN_CHECKS) clean-flow FORCE
 .DEFAULT_GOAL := all
 
@@ -83,8 +83,11 @@ $(STAMPS)/grt.sha: FORCE | $(RESULTS)/4_cts.odb
 $(STAMPS)/route.sha: FORCE | $(RESULTS)/5_1_grt.odb
 	$(call content_stamp,$(STAMPS)/grt.sha,$(ORFS_SETTINGS))
 
+$(STAMPS)/eco.sha: FORCE | $(RESULTS)/5_3_fillcell.odb
+	$(call content_stamp,$(STAMPS)/route.sha flow/eco.tcl flow/eco.mk,$(ORFS_SETTINGS))
+
 $(STAMPS)/final.sha: FORCE | $(RESULTS)/5_route.odb
-	$(call content_stamp,$(STAMPS)/route.sha flow/final.mk $(FINAL_HOOKS),$(ORFS_SETTINGS))
+	$(call content_stamp,$(STAMPS)/eco.sha flow/final.mk $(FINAL_HOOKS),$(ORFS_SETTINGS))
 
 # TECHNOLOGY SET-UP
 platform: $(PLATFORM_COPY)/config.mk
@@ -137,15 +140,24 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 
 # ROUTING
 grt: $(RESULTS)/5_1_grt.odb
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
+eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	rm -f $(RESULTS)/5_*
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_4_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# TIMING ECO
+# Repair on the routed database with extracted parasitics, then incremental
+# routing of the changed nets; its result is the routed database 5_route.odb.
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sha
+	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.*
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
 
 # FINISHING
 # Metal fill, the final report and the GDS.

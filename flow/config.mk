@@ -33,4 +33,5 @@ include flow/floorplan.mk
 include flow/place.mk
 include flow/cts.mk
 include flow/route.mk
+include flow/eco.mk
 include flow/final.mk
