@@ -1,8 +1,12 @@
 # CLOCK TREE
-# The tree is built from the clock pin at the southwest corner with LVT
-# BUFx12 only. Its repair waits for POST_CTS_TCL, which reads the flow SDC
-# again with the tree in place.
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# The tree is built from the clock pin at the southwest corner with SLVT
+# BUFx12 only. With LVT buffers no tree came under the 350 ps insertion
+# limit at the slow corner. Sinks are clustered in twenties within 50 um,
+# where the builder's own choice of ten gave a deeper tree. Its repair waits
+# for POST_CTS_TCL, which reads the flow SDC again with the tree in place.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/cts_pre.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl

@@ -2,6 +2,46 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# SINGLE-LOAD STAGES
+# The tree builder gives the register tree a root buffer of its own beside
+# the H-tree root that it alone drives, and leaves such pairs in the gates'
+# tree as well. A buffer whose only load is another buffer within 5 um adds
+# a stage of delay and no drive, so it is removed.
+foreach inst [$block getInsts] {
+  if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { $output == "NULL" || [$output getSigType] != "CLOCK" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 } {
+    continue
+  }
+  set load [lindex $loads 0]
+  set load_inst [$load getInst]
+  if { ![regexp {^BUF} [[$load_inst getMaster] getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [$load_inst getLocation] load_x load_y
+  if { abs($x - $load_x) + abs($y - $load_y) > 5 * $dbu } {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  $load disconnect
+  $load connect $input
+  puts "cts_post: removed [$inst getName], [$load_inst getName] now on [$input getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 # LEAF BUFFERS
 # The last buffers of the tree drive the flops. Their input nets are the
 # tree's last-but-one level, and the nets that feed their drivers the level
@@ -83,7 +123,10 @@ proc place_near { inst x y } {
 
 # MACRO CLOCK PINS
 # Each macro pin (25 fF, about fifty flop clock pins) gets a leaf buffer of
-# its own just outside the macro's pin edge, fed from the last-but-one level.
+# its own just outside the macro's pin edge, fed from the net into the
+# nearest leaf's driver. Fed one level lower, the macros were the tree's
+# latest sinks. The buffer stays LVT, which puts the macros near the
+# registers' mean arrival.
 set macro_buffers 0
 foreach entry $::leaf_level_pins {
   lassign $entry inst_name pin root
@@ -99,7 +142,7 @@ foreach entry $::leaf_level_pins {
   set buffer [odb::dbInst_create $block $leaf_master "clkbuf_macro_$macro_buffers"]
   set net [odb::dbNet_create $block "clk_macro_$macro_buffers"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [feeding_net $pin_x $pin_y $root 1]
+  [$buffer findITerm A] connect [feeding_net $pin_x $pin_y $root 2]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   set macro_box [$inst getBBox]

@@ -83,6 +83,15 @@ derate, 28 ps uncertainty and placement parasitics, with ideal clocks.
      - 0
      - not reached
      - 63,610 after the tree
+   * - ``cts-trial3``
+     - 1861ebd, 48 slots
+     - 4_1 tree only, six trials on ``full-r1``'s placement
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - n/a
+     - insertion 402 ps (flow) to 324 ps (trial m), skew 81 to 46 ps
 
 Sign-off runs with ``--only`` on the RTL:
 
@@ -114,6 +123,6 @@ Sign-off runs with ``--only`` on the RTL:
 
 Each run that decided something has a record of its own under its name
 (synth-s64, place-r2, place-r6, cts-trial1, cts-trial2, full-r1,
-bench-mutants), and own-checks lists the
+cts-trial3, bench-mutants), and own-checks lists the
 bad inputs on which each own check was seen to fail. The layout and
 congestion pictures are from place-r6.
