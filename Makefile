@@ -30,6 +30,8 @@ NETLIST_RTL = $(or $(VERILOG_FILES),$(RTL_FILES))
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 
+include flow/eco.mk
+
 OWN_CHECKS = check-clock check-cells check-layout check-scan check-four-state
 
 .PHONY: all platform synth floorplan place cts grt route eco final check-floorplan check-macros \
@@ -101,7 +103,7 @@ $(PLATFORM_COPY)/config.mk: $(STAMPS)/platform.sha
 synth: $(RESULTS)/1_synth.odb
 
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | $(PLATFORM_COPY)/config.mk
-	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	rm -f $(RESULTS)/1_1_* $(RESULTS)/1_2_* $(RESULTS)/clock_period.txt
 	$(ORFS) do-yosys-canonicalize do-yosys
 	tclsh scripts/check_macros.tcl $@
 
@@ -152,7 +154,8 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
 # TIMING ECO
-# Repair on the routed database with extracted parasitics, then incremental
+# Its margins are in flow/eco.mk, outside flow/config.mk, which every stage
+# hashes. Repair on the routed database with extracted parasitics, then incremental
 # routing of the changed nets; its result is the routed database 5_route.odb.
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.*

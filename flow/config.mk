@@ -33,5 +33,4 @@ include flow/floorplan.mk
 include flow/place.mk
 include flow/cts.mk
 include flow/route.mk
-include flow/eco.mk
 include flow/final.mk
