@@ -288,7 +288,7 @@ module wcb_tests_axi;
     later_write_on_another_id(0);
     response_limit();
     random_bready();
-    for (int id = 0; id < 8; id += 3) empty_last_beat(id);
+    for (int id = 0; id < 8; id++) empty_last_beat(id);
     empty_bursts_at_limit(4);
     wcb_tb.check_counters("axi");
     empty_last_beat_over_reset(5);
