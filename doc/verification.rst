@@ -147,8 +147,8 @@ Runs
        ``m_axi`` error responses and stray B responses. A partial line of ID
        0, its B, then the whole line from ID 1, with ``IDLE_TIME`` 64 and 0:
        the ring memory must end with ID 1's data. The 8-burst limit. Random
-       ``s_axi_bready``. Bursts whose last beat has no strobe set, on IDs 0,
-       3 and 6: with nothing of the ID buffered (B within 8 cycles of the
+       ``s_axi_bready``. Bursts whose last beat has no strobe set, on every
+       ID: with nothing of the ID buffered (B within 8 cycles of the
        beat), behind an open line and behind a closed line held at the
        stalled ring egress (no B while it is held). Then such a response
        owed to an open line when ``rst_n`` alone falls, and the ID's next
@@ -318,8 +318,17 @@ All ten runs passed and together took about 1.5 s of CPU time.
      -
 
 The sign-off mutation check (``signoff run signoff/wcb.toml --only
-mutants``, default draw) catches 26 of 30 mutants over all modules and 18
-of 20 in control logic. The survivors are:
+mutants``, default draw) catches 27 of 30 mutants over all modules and 19
+of 20 in control logic. The owed response count of a burst with an empty
+last beat is kept per DMA ID, and two of the mutants sat in IDs that the axi
+run did not use for such bursts (the lost reset of ID 7's count, and ID 4's
+count kept after its grant). The axi run now sends these bursts on all
+eight IDs. ID 7 then loses the response behind a closed line and the run
+does not drain, and ID 4 hands out a credit in every cycle, so B responses
+leave before the ring has taken their lines.
+
+The four survivors have no consequence at the ports that the specification
+bounds:
 
 .. list-table::
    :header-rows: 1
@@ -329,22 +338,45 @@ of 20 in control logic. The survivors are:
      - why no test catches it
    * - ``fetch_queue`` choice on equal occupancy inverted
        (``wcb_release``)
-     - While one pool has hit priority its queue drains faster, so the two
-       queues are seldom equal when both want a fetch. The hit priority
-       test sees no port difference.
+     - Performance only. With equal occupancy and no hit the MMIO queue
+       always gets the close-order read, and with a hit the two queues
+       alternate. The beat choice still puts the hit pool first whenever its
+       head is valid, and a queue that loses a read usually wins the next
+       one. No check fails. The runs that mix snoops into traffic change
+       length by a few cycles (workload +11, snoops +64, resets +68), and
+       the other runs end in the same cycle as on the design (order with
+       seed 2 was not compared). The specification gives no cycle bound
+       for a hit line after its snoop. A hit priority
+       case with one-beat core lines, and one with the AXI master freed
+       after the snoop, saw the same cycles as the design and were not
+       kept.
    * - clock of the slot-10 line state bank inverted
-     - the full-pool snoops and the idle close in every slot put lines in
-       slot 10, and no port difference was seen
+     - Equivalent at the ports, from reading the RTL. The bank's inputs
+       all come from flops on
+       the rising edge, so the falling edge stores the same values half a
+       cycle early. A reader sees the difference only in the cycle in which
+       the slot is written, and there an idle timeout is masked by the
+       refresh and a close clears its own request. The one case left is a
+       flush or quiesce that reaches the ``clk`` domain in the cycle in
+       which slot 10 opens a line, which the mutant then closes at once.
+       That cycle is not visible at the ports, and an early close is
+       allowed.
    * - ``m_valid`` stuck at 1 in the refresh of slot 44
-     - the merge fields are loaded from the ring ingress whenever no DMA
-       store is granted, so without a merge the slot number is that of a
-       core line and never names a DMA slot
-   * - ``pending_q`` of the owed DMA responses not cleared by reset, and
-       not cleared by its own grant
-     - the tests with an empty last beat pass on the mutants; a stale
-       credit is cleared again when the ID opens its next line
+     - Equivalent. Slot 44 is in the DMA pool. The merge fields name a DMA
+       slot only after a DMA grant, where a store with strobes also sets
+       ``m_valid``, or after a close, which clears ``m_write``. Without a
+       grant they come from the ring ingress and name a core slot, or set
+       ``m_open`` for a core with no valid line. The term therefore never
+       differs from the design. The check's proof stops at its frame limit
+       with no difference found.
    * - ``fetch_turn_q`` alternation stuck
-     - performance only, see the open points
+     - Performance only. On equal occupancy without a hit the DMA queue
+       always gets the close-order read. Every run compared (all but order
+       with seed 2) ends in the same cycle as on the design, and
+       ``release_gbps`` stays at 34.13. One read per cycle is more than the two ports use together, since a line is at
+       least one beat and one beat leaves per cycle, so a lost read never
+       leaves both heads empty. The specification bounds the release rate
+       of both ports together, not a share between the pools.
 
 Coverage
 --------

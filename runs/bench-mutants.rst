@@ -37,3 +37,49 @@ choice when both queues are equally full (0), slot 10's clock inverted
 and grant (26, 91), and the fetch alternation (106). The checks for bursts
 whose last beat has no strobe have not yet been seen to fail on a bad
 input.
+
+
+mutants-3
+---------
+
+The six survivors of mutants-2 were read against the RTL and the
+interface specification. Two of them change the owed response count of a
+DMA ID whose burst ends in a beat with no strobe. The mutated bits belong to
+one ID each (the lost reset to ID 7, the kept count after the grant to ID
+4), and the axi run sent such bursts only on IDs 0, 3 and 6. The run now
+sends them on all eight IDs (commit 4381ff8). Both mutants then fail in the
+axi run::
+
+    survivor 26: ERROR cycle 8075: empty last beat behind a closed line: 1 B responses, expected 2
+    survivor 91: ERROR cycle 2821: s_axi: B for ID 4 burst at 2c500000b00 in cycle 2820 before the ring accepted the line holding its last beat
+
+These are also the first failures seen from the checks of bursts whose last
+beat has no strobe.
+
+The other four have no consequence that the specification bounds. Slot 44's
+refresh without ``m_valid`` and slot 10's bank clocked on the falling edge
+are equivalent at the ports, and the two fetch choices of the release
+change only the cycle of a few beats. The verification plan gives the
+reason for each. Two hit priority cases were tried against mutant 0 on a
+scratch mutant bench (one-beat core lines with both ports freed, and the
+AXI master freed after a snoop while the ring egress ran alone). Both gave
+the same cycles as the design and were not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - draw
+     - mutants-2
+     - mutants-3 (``build/tb_mut/all_ids``)
+   * - all modules
+     - 26 of 30 (survivors 0, 10, 22, 26)
+     - 27 of 30 (survivors 0, 10, 22)
+   * - control logic
+     - 18 of 20 (survivors 91, 106)
+     - 19 of 20 (survivor 106)
+
+The bench passed 14 of 14 items with ``merge_gbps`` and ``release_gbps`` at
+34.13, ``close_to_beat_cycles`` 4 and both snoop figures at 3, and coverage
+passed 3 of 3. The mutation check ran on four cores in 425 s. Order with
+seed 2 was not compared cycle by cycle on the surviving mutants.
