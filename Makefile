@@ -35,7 +35,7 @@ include flow/eco.mk
 OWN_CHECKS = check-clock check-cells check-layout check-scan check-four-state
 
 .PHONY: all platform synth floorplan place cts grt route eco final check-floorplan check-macros \
-  report-place report-stage layout-images early ci bench model signoff $(OWN_CHECKS) clean-flow FORCE
+  report-place report-stage layout-images final-images early ci bench model signoff $(OWN_CHECKS) clean-flow FORCE
 .DEFAULT_GOAL := all
 
 all: place check-floorplan
@@ -155,8 +155,9 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 
 # TIMING ECO
 # Its margins are in flow/eco.mk, outside flow/config.mk, which every stage
-# hashes. Repair on the routed database with extracted parasitics, then incremental
-# routing of the changed nets; its result is the routed database 5_route.odb.
+# hashes. Threshold voltage swaps on the routed database with extracted
+# parasitics, which change no wire; its result is the routed database
+# 5_route.odb.
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.*
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -202,6 +203,10 @@ report-stage: $(RESULTS)/$(STAGE).odb
 
 layout-images: $(RESULTS)/3_3_place_gp.odb
 	LAYOUT_DB=$< LAYOUT_PREFIX=$(WORK_HOME)/wcb_3_3_place_gp QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -no_splash -threads $(NUM_CORES) -exit flow/save_layout.tcl
+
+final-images: $(RESULTS)/6_final.gds
+	LAYOUT_DB=$(FINAL_DB) LAYOUT_PREFIX=$(WORK_HOME)/wcb_6_final LAYOUT_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_init -no_splash -threads $(NUM_CORES) -exit flow/save_layout.tcl
 
 clean-flow:

@@ -36,88 +36,81 @@ proc report_slack { stem } {
 read_routed_parasitics $spef
 report_slack 5_4_eco_before
 
-# CELLS BEFORE REPAIR
-# Every cell that repair adds, resizes or moves is found by comparing with
-# this record, and only those cells' nets are routed again.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# REPAIR
-# Fillers leave the rows so that hold buffers and larger cells find room.
-# Cells that repair leaves alone are locked through legalisation, so only new
-# and resized cells move.
-remove_fillers
+# THRESHOLD VOLTAGE SWAPS
+# Every cell keeps its footprint and its place, so the routed wires stay as
+# they are. An incremental detailed route after buffer insertion left broken
+# nets on this database (checkConnectivity), so the ECO changes no wire.
+# Setup is repaired by the resizer's own swaps to a faster flavour. The
+# global router's incremental mode stays open around the swaps, because its
+# database callback crashes on a swapped cell otherwise.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -max_buffer_percent 2 -verbose
-
-set changed 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name]
-       && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    incr changed
+proc worst_setup {} {
+  set worst 1e30
+  foreach corner $::env(CORNERS) {
+    set worst [expr { min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]) }]
   }
-}
-puts "eco: $changed cells added or resized"
-
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  return $worst
 }
 
-# NETS TO ROUTE AGAIN
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set nets [$net getName] $net
+proc slower_master { master } {
+  set name [$master getName]
+  foreach {faster slower} {_SL _L _L _R} {
+    if { [string match *75t$faster $name] } {
+      return [[ord::get_db] findMaster [string range $name 0 end-[string length $faster]]$slower]
     }
   }
+  return NULL
 }
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
+
+# Hold is repaired on the worst path first: one cell of its data path at a
+# time goes to the next slower flavour, and the swap is undone when setup
+# falls below its margin anywhere.
+set block [ord::get_db_block]
+set swaps 0
+set refused [dict create]
+set setup_floor [expr { min([worst_setup], $::env(ECO_SETUP_MARGIN)) }]
+for { set round 0 } { $round < 500 } { incr round } {
+  set path [lindex [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN)] 0]
+  if { $path == "" } {
+    break
+  }
+  set swapped 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] || [get_property $pin direction] != "output" } {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set master [$inst getMaster]
+    if { [regexp {^(SDF|DFF|ICG)} [$master getName]] || [dict exists $refused [$inst getName]] } {
+      continue
+    }
+    set slower [slower_master $master]
+    if { $slower == "NULL" } {
+      continue
+    }
+    $inst swapMaster $slower
+    if { [worst_setup] < $setup_floor } {
+      $inst swapMaster $master
+      dict set refused [$inst getName] 1
+      continue
+    }
+    incr swaps
+    set swapped 1
+    puts "eco: [$inst getName] [$master getName] -> [$slower getName]"
+    break
+  }
+  if { !$swapped } {
+    puts "eco: no swap left for [get_full_name [get_property $path endpoint]]"
+    break
   }
 }
-puts "eco: [dict size $nets] nets routed again"
-
+puts "eco: $swaps hold swaps"
 global_route -end_incremental
 
-# DETAILED ROUTE
-# The stage's own arguments, as the flow's detailed route sets them.
-set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1]
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-check_antennas -report_file $reports/5_4_eco_antennas.log
-
-if { ![design_is_routed] } {
-  error "eco: the design has unrouted nets"
-}
-
-read_routed_parasitics $spef
 report_slack 5_4_eco_after
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
