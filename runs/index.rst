@@ -120,6 +120,10 @@ Sign-off runs with ``--only`` on the RTL:
      - 1861ebd, bench 67d8ea6
      - lock N/A outside the workspace, design, bench 14 of 14, coverage
        100% of lines and branches, mutants 26 of 30 and 18 of 20.
+   * - ``mutants-3``
+     - 1861ebd, bench 4381ff8
+     - bench 14 of 14, coverage passed, mutants 27 of 30 over all modules
+       and 19 of 20 in control logic (survivors 0, 10, 22, 106).
 
 Each run that decided something has a record of its own under its name
 (synth-s64, place-r2, place-r6, cts-trial1, cts-trial2, full-r1,

@@ -42,8 +42,12 @@ these inputs is committed.
      - every copy failed at least one run; the mutation check catches 26 of
        30 and 18 of 20 (run ``mutants-2``)
 
-Not yet seen failing: the bench's checks of bursts whose last beat has no
-strobe, including the one after a reset.
+The bench's checks of bursts whose last beat has no strobe were seen failing
+in run ``mutants-3``, on the drawn mutant that keeps DMA ID 7's owed count
+through reset and on the one that keeps ID 4's owed count after its grant
+(``ERROR cycle 8075: empty last beat behind a closed line: 1 B responses,
+expected 2`` and ``ERROR cycle 2821: s_axi: B for ID 4 ... before the ring
+accepted the line holding its last beat``).
 
 Scan shift and four-state simulation
 ------------------------------------
