@@ -86,7 +86,7 @@ $(STAMPS)/route.sha: FORCE | $(RESULTS)/5_1_grt.odb
 	$(call content_stamp,$(STAMPS)/grt.sha,$(ORFS_SETTINGS))
 
 $(STAMPS)/eco.sha: FORCE | $(RESULTS)/5_3_fillcell.odb
-	$(call content_stamp,$(STAMPS)/route.sha flow/eco.tcl flow/eco.mk,$(ORFS_SETTINGS))
+	$(call content_stamp,$(STAMPS)/route.sha flow/eco_extract.tcl flow/eco.tcl flow/eco.mk,$(ORFS_SETTINGS))
 
 $(STAMPS)/final.sha: FORCE | $(RESULTS)/5_route.odb
 	$(call content_stamp,$(STAMPS)/eco.sha flow/final.mk $(FINAL_HOOKS),$(ORFS_SETTINGS))
@@ -160,6 +160,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 # 5_route.odb.
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.*
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@
 
