@@ -53,8 +53,8 @@ reason = "request toggles of the configuration and snapshot handshakes, pclk to 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.cfg_ack_toggle*", "u_apb_regs.snap_ack_toggle*", "u_apb_regs.clk_run_q*"]
-reason = "acknowledge toggles of both handshakes, and the flag that the clk domain is out of reset, clk to pclk"
+from = ["u_apb_regs.cfg_ack_toggle*", "u_apb_regs.snap_ack_toggle*", "m_axi_bready_reg"]
+reason = "acknowledge toggles of both handshakes, and the flag that the clk domain is out of reset, clk to pclk; synthesis merges that flag with the m_axi_bready register, which is also set one cycle after the clk reset ends, so the flag crosses from m_axi_bready_reg"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -75,6 +75,37 @@ from = ["presetn"]
 modes = ["func"]
 reason = "APB reset, asynchronous, into its two-flop reset synchronizer on pclk"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awprot", "m_axi_awcache", "m_axi_awburst", "m_axi_awsize", "m_axi_awlen[1]", "m_axi_awlen[2]",
+  "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]",
+  "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]"]
+reason = "every MMIO burst is INCR of 32-byte beats, non-cacheable and unprivileged, one or two beats long and 32-byte aligned (interface specification, section AXI4 master)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so the low bit of BRESP is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[27]",
+  "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register of the APB map defines these read bits in any word, so they read as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+  "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+  "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-addressed and no writable field lies above bit 15"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wlast"]
+reason = "the slave counts W beats from AWLEN and does not check WLAST (interface specification, section AXI4 slave)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -86,6 +117,9 @@ reason = "scan flops are swapped in after synthesis and the 16 chains are stitch
 # Each rail has a bump every 43.2 um across and 54 um up, with the VSS array
 # offset by half a pitch both ways. A bump sits on one of its rail's M9
 # straps, and stands here as three points along that strap under its 16 um pad.
+# The straps end 2.2 um inside the die, so the top row's last point stands at
+# the strap's end, and the VDD column at 182.1 um lies past the last VDD strap
+# (160.5 um) and has no bump.
 [power]
 workload = "test=workload"
 sources.VDD = [
@@ -93,17 +127,14 @@ sources.VDD = [
   ["M9", 52.526, 4.0], ["M9", 52.526, 10.0], ["M9", 52.526, 16.0],
   ["M9", 95.726, 4.0], ["M9", 95.726, 10.0], ["M9", 95.726, 16.0],
   ["M9", 138.926, 4.0], ["M9", 138.926, 10.0], ["M9", 138.926, 16.0],
-  ["M9", 182.126, 4.0], ["M9", 182.126, 10.0], ["M9", 182.126, 16.0],
   ["M9", 9.326, 58.0], ["M9", 9.326, 64.0], ["M9", 9.326, 70.0],
   ["M9", 52.526, 58.0], ["M9", 52.526, 64.0], ["M9", 52.526, 70.0],
   ["M9", 95.726, 58.0], ["M9", 95.726, 64.0], ["M9", 95.726, 70.0],
   ["M9", 138.926, 58.0], ["M9", 138.926, 64.0], ["M9", 138.926, 70.0],
-  ["M9", 182.126, 58.0], ["M9", 182.126, 64.0], ["M9", 182.126, 70.0],
-  ["M9", 9.326, 112.0], ["M9", 9.326, 118.0], ["M9", 9.326, 124.0],
-  ["M9", 52.526, 112.0], ["M9", 52.526, 118.0], ["M9", 52.526, 124.0],
-  ["M9", 95.726, 112.0], ["M9", 95.726, 118.0], ["M9", 95.726, 124.0],
-  ["M9", 138.926, 112.0], ["M9", 138.926, 118.0], ["M9", 138.926, 124.0],
-  ["M9", 182.126, 112.0], ["M9", 182.126, 118.0], ["M9", 182.126, 124.0],
+  ["M9", 9.326, 112.0], ["M9", 9.326, 118.0], ["M9", 9.326, 121.4],
+  ["M9", 52.526, 112.0], ["M9", 52.526, 118.0], ["M9", 52.526, 121.4],
+  ["M9", 95.726, 112.0], ["M9", 95.726, 118.0], ["M9", 95.726, 121.4],
+  ["M9", 138.926, 112.0], ["M9", 138.926, 118.0], ["M9", 138.926, 121.4],
 ]
 sources.VSS = [
   ["M9", 27.326, 31.0], ["M9", 27.326, 37.0], ["M9", 27.326, 43.0],
@@ -115,3 +146,9 @@ sources.VSS = [
   ["M9", 113.726, 85.0], ["M9", 113.726, 91.0], ["M9", 113.726, 97.0],
   ["M9", 156.926, 85.0], ["M9", 156.926, 91.0], ["M9", 156.926, 97.0],
 ]
+
+# OUTLINE
+# Fixed at RTL freeze from the synthesis at 48 slots: 185.436 by 123.660 um.
+[[goal]]
+figure = "die_area_um2"
+max = 22931.1
