@@ -162,6 +162,14 @@ the maximum latency that ``report_clock_latency`` gives.
        every session. Without that test the insertion would have read
        204.9 ps at SS, well inside the limit.
    * - ``scripts/check_clock.tcl``
+     - on the routed design of ``full-r2``, after the check learned to pass
+       over the tree builder's dummy loads (whose output nets have no load
+       and no wire): its SPEF with the loaded leaf net
+       ``clknet_leaf_9_clk`` removed
+     - exit 1, "1 clock tree drivers have no parasitics in
+       build/owncheck/clock_nospef/missing_leaf.spef (clkbuf_leaf_9_clk/Y
+       ...)" in every session
+   * - ``scripts/check_clock.tcl``
      - a missing SPEF, the SS list given as the FF list, no database
      - exit 1 before any session, "cannot read SPEF ... for the fast
        corner", "CLOCK_CHECK_LIBS_FAST: ..._SS_... is not a FF library",

@@ -151,12 +151,20 @@ if { [env_value CLOCK_CHECK_RUN] != "" } {
     }
   }
   # A tree net that the SPEF leaves out would be timed with no wire at all.
+  # The tree builder's dummy loads drive nets without a load, which carry no
+  # wire and need none.
   set bare {}
   dict for {name pins} $tree {
     foreach pin [concat [get_property [get_clocks $name] sources] $pins] {
-      if { [dict exists $unannotated [get_full_name $pin]] } {
-        lappend bare [get_full_name $pin]
+      if { ![dict exists $unannotated [get_full_name $pin]] } {
+        continue
       }
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net != "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+           && [llength [get_ports -quiet -of_objects $net]] == 0 } {
+        continue
+      }
+      lappend bare [get_full_name $pin]
     }
   }
   if { [llength $bare] > 0 } {
