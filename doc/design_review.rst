@@ -253,7 +253,10 @@ run passed on the current RTL in the sign-off's bench check (run
      - passes
    * - DR-10
      - own clock script
-     - open: no clock tree has been built yet
+     - passes on the routed design (run ``full-r2``): insertion 274.7 ps,
+       skew 52.9 ps at SS. The gates stay on the tree builder's own gated
+       branches (``cts-trial2``), and the tree is SLVT, not LVT, because no
+       LVT tree came under 350 ps (``cts-trial3``)
    * - DR-11
      - floorplan check in CI
      - passes at global placement: starting utilization 53.87% (run
@@ -263,8 +266,8 @@ run passed on the current RTL in the sign-off's bench check (run
      - passes
    * - DR-13
      - sign-off timing in shift mode, scan shift simulation
-     - open: no chains stitched and no routed design yet; the flow SDC
-       leaves ``scan_en`` free as planned
+     - passes (run ``full-r2``): sign-off hold in ``shift`` at FF +2.5 ps,
+       scan shift through all 16 chains of the final netlist
    * - R2-1
      - ``+test=fences``, both protocol models
      - passes; a broken model without the fourth condition fails

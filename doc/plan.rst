@@ -627,8 +627,39 @@ prefetch buffers, which it left out. The outline is therefore sized by the
 same rule from the synthesized design (run ``place-r6``): 9,102 um2 of
 standard cells after the scan swap and 2,341 um2 of macros over a core of
 177.984 by 119.340 um (21,241 um2) give 53.87%, and the die is 185.436 by
-123.660 um (1.4996:1). The outline is fixed again from the synthesis at RTL
-freeze and then joins the specification's limits.
+123.660 um (1.4996:1).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 1861ebd, the RTL of every flow run since
+``place-r6``. The synthesis of that RTL at 48 slots is the first full
+synthesis of the frozen design, and it fixes the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - size (um)
+     - area (um2)
+   * - die
+     - 185.436 by 123.660
+     - 22,931.0
+   * - core
+     - 177.984 by 119.340
+     - 21,240.6
+   * - starting utilization
+     - 53.87%
+     -
+   * - aspect ratio
+     - 1.4996:1
+     -
+
+``signoff/wcb.toml`` holds the die area as a goal (``die_area_um2`` at most
+22,931.1). After the freeze, an RTL change needs a reason from a report, a
+review finding or a failing test, and the change and its reason are listed
+here.
 
 Macro row
 ~~~~~~~~~
@@ -747,10 +778,13 @@ Clock tree
 ----------
 
 The clock enters at the southwest corner, opposite the ring ports and most
-of the loads. The tree builder (TritonCTS) builds an H-tree of LVT BUFx12
-from the pin, with clock wires estimated on M5. Its first levels are the
-trunk from the corner to the middle of the register mass, and routing gives
-them double spacing.
+of the loads. The tree builder (TritonCTS) builds an H-tree of SLVT BUFx12
+from the pin, with clock wires estimated on M5 and sinks clustered in
+twenties within 50 um. Its first levels are the trunk from the corner to
+the middle of the register mass, and routing gives them double spacing.
+With LVT buffers no tree trial came under the 350 ps insertion limit (402
+ps in the flow, 371 ps at best, run ``cts-trial3``), so the tree buffers are
+SLVT. They add about 1,000 SLVT cells.
 
 - The 96 clock gates stay on the tree builder's own tree for gated sinks,
   which balances each gated branch against the free registers and puts two
@@ -762,10 +796,14 @@ them double spacing.
 - The macros' clock pins are taken off the clock net before the tree is
   built, since the builder would give them a tree of their own with the
   gates. Afterwards each ``rclk`` and ``wclk`` pin (25 fF, about fifty flop
-  clock pins) gets its own leaf buffer beside the macro, fed from the
-  register tree's last-but-one level, at most two added loads a net.
-- Every clock cell is LVT. LVT is the first threshold voltage of the flow,
-  so the flops are LVT too.
+  clock pins) gets its own leaf buffer beside the macro, fed from the net
+  into the nearest leaf buffer's driver, at most two added loads a net.
+- The tree builder leaves buffers whose only load is another buffer a few
+  um away, such as the register tree's own root beside the H-tree root.
+  Each buffer that drives only one buffer within 5 um is removed after the
+  tree is built.
+- The flops, the clock gates and the macros' leaf buffers are LVT, the
+  first threshold voltage of the flow.
 - After the tree the flow SDC is read again with the tree built, so that
   port delays count from the mean clock arrival, and setup and hold are
   repaired at the slow and fast corners with a 10 ps hold margin.
@@ -776,20 +814,19 @@ them double spacing.
 
    * - figure
      - limit
-     - plan
+     - measured
    * - insertion delay
      - at most 350 ps
-     - 358 ps late-derated at a macro in ``cts-trial2``, to be read on the
-       routed design
+     - 274.7 ps at SS, late-derated, routed (``full-r2``)
    * - skew
      - at most 80 ps
-     -
+     - 52.9 ps at SS (``full-r2``)
    * - port registers from the mean arrival
      - within 47 ps (5% of the period)
-     -
+     - 13.7 ps (``full-r2``)
    * - slew at register clock pins, typical corner
      - at most 60 ps
-     -
+     - 41.0 ps (45.6 ps at SS) (``full-r2``)
 
 Our clock script measures insertion and skew at every corner on the routed
 design, because the specification's limits on them are not checks of
@@ -825,6 +862,25 @@ For IR analysis each macro is taken as 1.5 mW at full rate, which gives
 15 mW of macros. With about 25 mW of logic at 0.7 V the block draws about
 57 mA per rail. The specification's 3% is 21 mV of static drop on each
 rail.
+
+The routed design (run ``full-r2``) draws 106 mW at the workload, not 40
+mW, and sign-off reads 15.98% of drop on VSS and 9.94% on VDD at the macro
+row, with a bump every 43.2 by 54 um on each rail. This grid and bump plan
+does not meet the limit. A denser M8 and M9 mesh and more bumps per rail
+are needed, and the change starts again from the floorplan.
+
+Timing ECO
+----------
+
+After detailed routing, ``flow/eco_extract.tcl`` extracts the routed
+wires in a session of its own, and ``flow/eco.tcl`` reads the result into
+both corners and repairs the last misses by threshold-voltage swaps only:
+a data-path cell goes to a faster flavour for setup and a slower one for
+hold, each undone if the other check falls below its margin (5 ps). A swap
+keeps the cell's footprint, so no wire changes. We write no database after
+an extraction in the same session, because extraction drops the router's
+patches. Buffer insertion with an incremental detailed route was tried and
+left out (run ``full-r2``), since the router broke nets.
 
 Timing budgets
 --------------

@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run of the flow and of the sign-off that decided something, newest
-last. No run has reached detailed routing's end yet, so DRC has no figures. Setup figures are at the slow
-corner (SS, 0.63 V, 100 C) with the flow SDC, 5% derates, the 10% macro
-derate, 28 ps uncertainty and placement parasitics, with ideal clocks.
+last. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates, the 10% macro derate and 28 ps uncertainty. Up to ``full-r1`` they
+are the flow's, with placement parasitics; ``full-r2``'s are sign-off's,
+with extracted parasitics, over both modes and all corners.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +93,15 @@ derate, 28 ps uncertainty and placement parasitics, with ideal clocks.
      - not reached
      - n/a
      - insertion 402 ps (flow) to 324 ps (trial m), skew 81 to 46 ps
+   * - ``full-r2``
+     - 1861ebd, 48 slots
+     - GDS and sign-off, SIGNOFF OPEN (IR drop)
+     - +5.8
+     - 0
+     - +2.5 at FF
+     - 0
+     - 0 in the router; deck passes on 50 of 247 windows
+     - 61,715 counted, 9,571 um2
 
 Sign-off runs with ``--only`` on the RTL:
 
@@ -127,6 +137,8 @@ Sign-off runs with ``--only`` on the RTL:
 
 Each run that decided something has a record of its own under its name
 (synth-s64, place-r2, place-r6, cts-trial1, cts-trial2, full-r1,
-cts-trial3, bench-mutants), and own-checks lists the
-bad inputs on which each own check was seen to fail. The layout and
-congestion pictures are from place-r6.
+cts-trial3, full-r2, bench-mutants), and own-checks lists the
+bad inputs on which each own check was seen to fail. ``layout.png`` and
+``place_congestion.png`` are from place-r6; ``full-r2_*.png`` are the final
+report's pictures of full-r2, scaled down with ImageMagick. ``signoff.csv``
+holds the figures that ``signoff run --record`` wrote for full-r2.

@@ -2,56 +2,61 @@
 
 Bali-WCB is the posted-write ordering and merge buffer at an I/O ring stop of a 32-core network processor. It gathers uncached core stores and DMA writes into 64-byte lines and releases each source's lines in program order, core lines as AXI4 MMIO writes and DMA lines as full-line ring writes. It is one flat ASAP7 block, top module `wcb`, with ten `fakeregfile_64x64` macros, built with OpenROAD-flow-scripts and our own Tcl hooks for a ring clock of 937.5 ps.
 
-![Global placement, run place-r6](runs/layout.png)
+![Routed design, run full-r2](runs/full-r2_routing.png)
 
 ## Targets and results
 
-The block is **not signed off**. It has been taken through the clock tree and global routing; detailed routing, the GDS and the full sign-off run have not been reached yet. Figures come from commit 1861ebd's RTL (unchanged since) with the flow of commit 9ab8fb1, in the runs named, which the runs table in `runs/` lists. Flow figures are the flow's own or `flow/report_stage.tcl`'s, with placement or global-route parasitics, not sign-off's.
+The block is **not signed off**. The first full pass reached GDS, and `signoff run signoff/wcb.toml` gives SIGNOFF OPEN: 27 checks pass and static IR drop is open (listed in `signoff/pending`). Figures come from run `full-r2`: RTL 1861ebd, bench 4381ff8, flow, sign-off configuration and own checks of commit 379cfe4 (later commits change documents only). Timing figures are sign-off's, with extracted parasitics, over both modes and the SS, TT and FF corners. The runs table in `runs/` lists every run.
 
 | target | measured | run |
 |---|---|---|
-| `signoff` gives SIGNOFF PASS at every corner and mode | not run (no routed design) | |
-| setup at SS, `clk` 937.5 ps, 28 ps uncertainty, 5% OCV | after the tree, one corner a session: WNS -7.1 ps, TNS -22.5 ps (six `s_axi_bready` input paths); flow after global route +0.19 ps | full-r1 |
-| hold at SS and FF, 8 ps uncertainty | after the tree, one corner a session: FF -10.8 ps on 62 scan input paths; flow after global route met its 10 ps margin | full-r1 |
-| port delays 375 ps (ring), 470 ps (AXI), 4 ns (APB) | in the SDC, counted from the mean clock arrival after the tree | full-r1 |
-| clock insertion at most 350 ps, skew at most 80 ps | 358 ps late-derated at a macro, 59 ps over every clk sink (tree trial, placement parasitics); over the limit | cts-trial2 |
-| SLVT at most 28% of cells | 6.4% of standard cells after the tree (stage report, not the final netlist) | full-r1 |
-| static IR drop at most 3% per rail | not run | |
+| `signoff` gives SIGNOFF PASS at every corner and mode | SIGNOFF OPEN: 27 passed, IR drop open | full-r2 |
+| setup at SS, `clk` 937.5 ps, 28 ps uncertainty, 5% OCV | +5.8 ps worst over `func` and `shift` | full-r2 |
+| hold at SS and FF, 8 ps uncertainty | +2.5 ps worst (FF, `scan_in[14]`) | full-r2 |
+| port delays 375 ps (ring), 470 ps (AXI), 4 ns (APB) | in the SDC, counted from the mean clock arrival; sign-off's sdc and clocks checks pass | full-r2 |
+| clock insertion at most 350 ps, skew at most 80 ps | 274.7 ps and 52.9 ps at SS, late-derated (own clock check) | full-r2 |
+| SLVT at most 28% of cells | 7.70% (4,753 of 61,715 cells, own cell check) | full-r2 |
+| static IR drop at most 3% per rail | **VSS 15.98%, VDD 9.94%, not met** (106 mW at the workload) | full-r2 |
 | starting utilization 54% | 53.87% | place-r6 |
-| global routing without overflow on M1 to M7 | no overflow, 24.6% of M2 to M7 resources used | full-r1 |
-| about 48,000 cells (ceiling 96,000) | 58,611 synthesized at 48 slots; 63,610 after the tree and hold repair | full-r1 |
-| exactly ten `fakeregfile_64x64`, no `fakeregfile_128x64` | ten, none (own macro check) | full-r1 |
-| merge throughput at least 34.1 GB/s | 34.13 GB/s | bench-3 |
-| release throughput at least 34.1 GB/s | 34.13 GB/s | bench-3 |
-| line close to first beat at most 5 cycles | 4 | bench-3 |
-| snoop miss response at most 4 cycles | 3 | bench-3 |
-| snoop hit response at most 4 cycles after the last beat | 3 | bench-3 |
-| mutants: 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 | bench-3 |
+| signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 0 router violations; sign-off routing, DRC (50 of 247 windows) and LVS pass | full-r2 |
+| die 1.5:1, fixed at RTL freeze | 185.436 x 123.660 um (22,931 um2), 1.4996:1; goal on `die_area_um2` met | full-r2 |
+| about 48,000 cells (ceiling 96,000) | 58,601 synthesized at 48 slots; 61,715 in the final database | full-r2 |
+| exactly ten `fakeregfile_64x64`, no `fakeregfile_128x64` | ten, none (own cell check and sign-off macros check) | full-r2 |
+| merge throughput at least 34.1 GB/s | 34.13 GB/s | full-r2 |
+| release throughput at least 34.1 GB/s | 34.13 GB/s | full-r2 |
+| line close to first beat at most 5 cycles | 4 | full-r2 |
+| snoop miss response at most 4 cycles | 3 | full-r2 |
+| snoop hit response at most 4 cycles after the last beat | 3 | full-r2 |
+| mutants: 85% of 30 over all modules, 70% of 20 in control | 27 of 30, 19 of 20 | full-r2 |
 | coverage: 90% of lines and of branches | 100% and 100% | bench-3 |
 
 ## Status
 
+The RTL is frozen at 1861ebd with the outline above (`doc/plan.rst`, section RTL freeze). An RTL change now needs a reason from a report, a review finding or a failing test.
+
 Closed:
 
-- Interface specification, plan (with the outline, the line-slot count, the clock tree and the scan chains as built), design review table, verification plan and protocol model findings, in `doc/`. Integration notes on the hand-off views in `doc/integration.rst`.
+- Interface specification, plan, design review table, verification plan and protocol model findings, in `doc/`. Integration notes on the hand-off views in `doc/integration.rst`.
 - Full-size RTL of every unit, with `LINE_SLOTS` 48.
-- Testbench of ten runs and reference model; every run passes, the mutation check passes its bars, and coverage (100% of lines and branches) runs in CI.
+- Testbench of ten runs and reference model; every run passes on the RTL and on the synthesized and final netlists, and coverage (100% of lines and branches) runs in CI.
 - Two Murphi protocol models (`make model`, outside CI), each with broken variants that fail.
 - Constraints for the `func` and `shift` modes and the flow.
-- Flow stages to GDS in the Makefile, each rerun only when its inputs' content changes: synthesis, scan swap, floorplan, placement with the scan chains stitched, clock tree with its own hooks, global and detailed route, fill, final report and GDS.
-- 16 scan chains stitched by placement; the floorplan check in CI follows every chain from port to port.
-- Own checks for `make signoff`, each seen failing on a bad input (`runs/own-checks.rst`): clock insertion and skew at every corner and mode (`scripts/check_clock.tcl`), SLVT share and macro count (`scripts/check_cells.tcl`), outline, pin sides and ring order (`scripts/check_layout.tcl`), scan shift through every chain (`scripts/scan_shift.sh`), four-state simulation after reset (`scripts/four_state.sh`).
-- Hand-off views (`make views`: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC by mode), tried on a clock-tree database only.
+- Flow stages to GDS in the Makefile, each rerun only when its inputs' content changes: synthesis, scan swap, floorplan, placement with the scan chains stitched, clock tree with its own hooks, global and detailed route, a timing ECO by threshold-voltage swaps, fill, final report and GDS.
+- 16 scan chains stitched by placement; the floorplan check in CI follows every chain from port to port, and the scan shift simulation shifts every chain of the final netlist.
+- Clock tree within the insertion and skew limits on the routed design (SLVT buffers, run `cts-trial3`).
+- Own checks in `make signoff`, each seen failing on a bad input (`runs/own-checks.rst`), all passing on full-r2: clock insertion and skew at every corner and mode (`scripts/check_clock.tcl`), SLVT share and macro count (`scripts/check_cells.tcl`), outline, pin sides and ring order (`scripts/check_layout.tcl`), scan shift through every chain (`scripts/scan_shift.sh`), four-state simulation after reset (`scripts/four_state.sh`).
+- Hand-off views (`make views`: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC by mode), built from the final database of full-r2.
+- `runs/signoff.csv` holds full-r2's sign-off figures, written by `signoff run --record`.
 
 Open:
 
-- Detailed routing, fill, GDS and the whole sign-off run in both modes; `make signoff` has not yet been run to the end, so no failure list (signoff/pending) exists yet.
-- Clock insertion delay is over the specification's 350 ps in the tree trials (358 ps late-derated, 341 ps without the derate), and two clock-tree ideas were tried and left out (runs `cts-trial1`, `cts-trial2`).
-- After the tree, 62 scan input paths miss hold at FF by up to 10.8 ps and six `s_axi_bready` input paths miss setup by up to 7.1 ps when read one corner a session, although the flow's two-corner repair reports them met. They are for an ECO stage on the routed database, which does not exist yet.
-- RTL freeze, with the outline held in the limits as a goal on die area.
-- Mutant survivors 0, 10, 22, 26, 91 and 106, listed in the verification plan.
+- Static IR drop: 15.98% on VSS and 9.94% on VDD against 3%. The workload draws 106 mW, 2.7 times the plan's estimate, and the grid and bump plan must be redone from the floorplan (`signoff/pending`).
+- The sign-off DRC deck ran on 50 of the die's 247 windows (its own draw); the rest of the die was not checked in full-r2.
+- `make signoff` has not been run as one command from a clean checkout; full-r2 was built stage by stage by the Makefile from committed files.
+- Hold at FF has 2.5 ps to spare on the scan input `scan_in[14]`, whose port buffer is already RVT; the ECO has no further swap there.
+- Mutant survivors 0, 10, 22 and 106, with reasons in the verification plan (two with no port-visible effect, two affecting performance only).
 - The flow SDC's multicycle on `scan_en` rests on the tester rule in the interface specification (section Scan); the scan shift testbench asserts that its own stimulus keeps that rule, which is not a proof for the tester.
-- The hand-off views and the own checks have run on trial databases only.
+- The register-file macros have a typical-only timing view and no layout, so their timing, power and IR figures are estimates.
 
 ## Tools
 
@@ -74,4 +79,4 @@ The test command is
 bash .ci/run
 ```
 
-which checks for the tools it uses and runs `make ci`: the sign-off's lock, design, bench, mutants and coverage checks, synthesis, floorplan and global placement with the scan chains stitched, the floorplan and scan chain check, and the early sign-off run on the placed database. `make signoff` builds the design to GDS and runs `signoff` with every own check, which takes hours and runs outside CI. `make model` runs the protocol models. Results go to `build/`.
+which checks for the tools it uses and runs `make ci`: the sign-off's lock, design, bench, mutants and coverage checks, synthesis, floorplan and global placement with the scan chains stitched, the floorplan and scan chain check, and the early sign-off run on the placed database. `make signoff` builds the design to GDS and runs `signoff` with every own check, which takes hours and runs outside CI. `make views` builds the hand-off views from the final database, and `make final-images` its layout and congestion pictures. `make model` runs the protocol models. Results go to `build/`.
