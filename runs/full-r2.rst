@@ -113,6 +113,11 @@ Own checks
    * - four-state
      - pass on the RTL and on ``6_final.v``
 
+.. image:: full-r2_clocks.png
+
+The picture shows the clock nets with the clock buffers, registers and
+macros; ``clk`` enters at the southwest corner.
+
 The clock check first failed on the routed design because the tree
 builder's 319 dummy loads (``clkload*``) drive nets without a load, which
 the SPEF does not carry. The check now passes over such nets, and was seen
