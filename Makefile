@@ -213,14 +213,22 @@ final-images: $(RESULTS)/6_final.gds
 clean-flow:
 	rm -rf $(WORK_HOME) $(PLATFORM_COPY)
 
+# SIGN-OFF VIEW OF THE MACRO
+# The register-file view without its placeholder power, which the sign-off
+# configuration names; the limits add the specification's 1.5 mW a macro.
+MACRO_SIGNOFF_LIB = build/signoff_views/fakeregfile_64x64.lib
+
+$(MACRO_SIGNOFF_LIB): flow/macro_power_view.tcl $(PLATFORM_COPY)/config.mk
+	tclsh flow/macro_power_view.tcl $(PLATFORM_COPY)/lib/NLDM/fakeregfile_64x64.lib $@
+
 # CONTINUOUS INTEGRATION
-early: $(RESULTS)/3_3_place_gp.odb
+early: $(RESULTS)/3_3_place_gp.odb $(MACRO_SIGNOFF_LIB)
 	signoff run signoff/wcb.toml --early $<
 
 ci: bench place check-floorplan early
 
 # OTHER TARGETS
-bench:
+bench: $(MACRO_SIGNOFF_LIB)
 	signoff run signoff/wcb.toml --only lock,design,bench,mutants,coverage
 
 model:
@@ -233,7 +241,7 @@ model:
 # target fails if any did.
 FINAL_DB = $(RESULTS)/6_final.odb
 
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(MACRO_SIGNOFF_LIB)
 	status=0; \
 	signoff run signoff/wcb.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \

@@ -863,11 +863,14 @@ For IR analysis each macro is taken as 1.5 mW at full rate, which gives
 57 mA per rail. The specification's 3% is 21 mV of static drop on each
 rail.
 
-The routed design (run ``full-r2``) draws 106 mW at the workload, not 40
-mW, and sign-off reads 15.98% of drop on VSS and 9.94% on VDD at the macro
-row, with a bump every 43.2 by 54 um on each rail. This grid and bump plan
-does not meet the limit. A denser M8 and M9 mesh and more bumps per rail
-are needed, and the change starts again from the floorplan.
+The routed design (run ``full-r2``) draws 47.3 mW at the workload, with
+each macro at the specification's 1.5 mW. The kit's register-file view
+carries placeholder power of about 5.9 mW a macro, so sign-off reads a copy
+without it (``flow/macro_power_view.tcl``). Sign-off reads 5.43% of drop on
+VSS and 3.73% on VDD, worst along the macro row, 15 to 30 um south of the
+nearest VSS bumps (a bump every 43.2 by 54 um on each rail). The grid over
+the macro row and the bump plan do not meet the limit yet, and the change
+starts again from the floorplan.
 
 Timing ECO
 ----------

@@ -54,9 +54,10 @@ Sign-off
      - +2.5 ps (``scan_in[14]`` to ``u_ring_ingress.port_data_q[20]_reg/SI``,
        func, FF)
    * - power at the workload, TT
-     - 106.1 mW
+     - 47.3 mW with each macro at 1.5 mW (106.1 mW with the kit's macro
+       power, see below)
    * - static IR drop
-     - VSS 15.98%, VDD 9.94% at the macro row (limit 3%), open
+     - VSS 5.43%, VDD 3.73% along the macro row (limit 3%), open
    * - DRC
      - pass on 50 of the die's 247 windows (the deck's own draw); 22,760
        markers in 17 rules that stock blocks also break, not judged
@@ -140,13 +141,27 @@ router's patches, so sign-off read 15,192 M2 minimum-area markers and
 thousands of corner-spacing markers. The ECO that stands extracts in a
 session of its own and swaps in a plain session without the router.
 
+Macro power
+-----------
+
+The whole run read 106.1 mW and 15.98% of drop on VSS (9.94% on VDD) at a
+macro. Of the power, 58.8 mW came from the register files' own Liberty,
+nearly all of it as 1.345 pJ on each edge of ``rclk`` and ``wclk``, and
+sign-off adds the limits' 1.5 mW a macro on top. The specification takes
+each macro as 1.5 mW at full rate, so sign-off now reads a copy of the view
+without its internal and leakage power (``flow/macro_power_view.tcl``). The
+power and IR checks, with the timing checks, were run again with it
+(``--only macros,power,ir,slack,corners,clocks,electrical,sdc,constrained,exceptions
+--record``): 47.3 mW, VSS 5.43% and VDD 3.73%, both worst at
+``clkbuf_macro_6`` on the macro row's north edge.
+
 What is open
 ------------
 
-- Static IR drop is over 3% on both rails. The workload draws 106 mW, 2.7
-  times the plan's estimate, and the bump plan (a bump every 43.2 by 54 um
-  on 1.6 um M9 straps) was sized for the estimate. The grid and the bumps
-  must be redone, which starts again from the floorplan.
+- Static IR drop is over 3% on both rails, worst along the macro row, 15 to
+  30 um from the nearest VSS bumps (a bump every 43.2 by 54 um on 1.6 um M9
+  straps). The grid over the macro row and the bumps must be redone, which
+  starts again from the floorplan.
 - The DRC deck ran on 50 of 247 windows, the sign-off's own draw; the rest
   of the die was not checked in this run.
 - The clean-checkout build was not run as one command; each stage was

@@ -12,7 +12,7 @@ wcb,exceptions,10
 wcb,hold_slack_ns,0.002476
 wcb,max_delays_ns,3.7
 wcb,period_ns,0.9375
-wcb,power_mw,106.074
+wcb,power_mw,47.2921
 wcb,setup_slack_ns,0.00579
 wcb,synth_cells,58601
 wcb,timed_endpoints,54690

@@ -32,10 +32,12 @@ input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.375]
 
 # MACROS
+# The view is the kit's without its placeholder power (flow/macro_power_view.tcl),
+# so that each macro draws the specification's 1.5 mW of power.macro_mw.
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "build/platform/asap7/lef/fakeregfile_64x64.lef"
-lib = "build/platform/asap7/lib/NLDM/fakeregfile_64x64.lib"
+lib = "build/signoff_views/fakeregfile_64x64.lib"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # CROSSINGS

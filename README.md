@@ -16,7 +16,7 @@ The block is **not signed off**. The first full pass reached GDS, and `signoff r
 | port delays 375 ps (ring), 470 ps (AXI), 4 ns (APB) | in the SDC, counted from the mean clock arrival; sign-off's sdc and clocks checks pass | full-r2 |
 | clock insertion at most 350 ps, skew at most 80 ps | 274.7 ps and 52.9 ps at SS, late-derated (own clock check) | full-r2 |
 | SLVT at most 28% of cells | 7.70% (4,753 of 61,715 cells, own cell check) | full-r2 |
-| static IR drop at most 3% per rail | **VSS 15.98%, VDD 9.94%, not met** (106 mW at the workload) | full-r2 |
+| static IR drop at most 3% per rail | **VSS 5.43%, VDD 3.73%, not met** (47.3 mW at the workload, each macro at the specified 1.5 mW) | full-r2 |
 | starting utilization 54% | 53.87% | place-r6 |
 | signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 0 router violations; sign-off routing, DRC (50 of 247 windows) and LVS pass | full-r2 |
 | die 1.5:1, fixed at RTL freeze | 185.436 x 123.660 um (22,931 um2), 1.4996:1; goal on `die_area_um2` met | full-r2 |
@@ -50,7 +50,8 @@ Closed:
 
 Open:
 
-- Static IR drop: 15.98% on VSS and 9.94% on VDD against 3%. The workload draws 106 mW, 2.7 times the plan's estimate, and the grid and bump plan must be redone from the floorplan (`signoff/pending`).
+- Static IR drop: 5.43% on VSS and 3.73% on VDD against 3%, worst along the macro row, 15 to 30 um from the nearest VSS bumps. The grid over the macro row and the bump plan must be redone, which starts again from the floorplan (`signoff/pending`).
+- The kit's register-file Liberty carries placeholder power (about 5.9 mW a macro at the workload, which gave 106 mW and 16% of drop). Sign-off reads a copy without it (`flow/macro_power_view.tcl`), so that each macro draws the specification's 1.5 mW.
 - The sign-off DRC deck ran on 50 of the die's 247 windows (its own draw); the rest of the die was not checked in full-r2.
 - `make signoff` has not been run as one command from a clean checkout; full-r2 was built stage by stage by the Makefile from committed files.
 - Hold at FF has 2.5 ps to spare on the scan input `scan_in[14]`, whose port buffer is already RVT; the ECO has no further swap there.
