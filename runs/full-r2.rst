@@ -1,8 +1,8 @@
 full-r2: first full pass to GDS and sign-off
 ============================================
 
-RTL 1861ebd (48 slots), bench 4381ff8, flow and sign-off configuration of
-commit 0b97fbb. ``make final`` at ``NUM_CORES=12`` rebuilt the flow from the
+RTL 1861ebd (48 slots), bench 4381ff8, flow of commit 0b97fbb, clock
+check of 379cfe4, macro power view of 5ebd2ad. ``make final`` at ``NUM_CORES=12`` rebuilt the flow from the
 clock tree on (synthesis, floorplan and placement were unchanged from
 ``full-r1`` by their content stamps), then ``signoff run signoff/wcb.toml
 --record`` and the own checks of ``make signoff`` ran on the result. The

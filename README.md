@@ -6,7 +6,7 @@ Bali-WCB is the posted-write ordering and merge buffer at an I/O ring stop of a 
 
 ## Targets and results
 
-The block is **not signed off**. The first full pass reached GDS, and `signoff run signoff/wcb.toml` gives SIGNOFF OPEN: 27 checks pass and static IR drop is open (listed in `signoff/pending`). Figures come from run `full-r2`: RTL 1861ebd, bench 4381ff8, flow, sign-off configuration and own checks of commit 379cfe4 (later commits change documents only). Timing figures are sign-off's, with extracted parasitics, over both modes and the SS, TT and FF corners. The runs table in `runs/` lists every run.
+The block is **not signed off**. The first full pass reached GDS, and `signoff run signoff/wcb.toml` gives SIGNOFF OPEN: 27 checks pass and static IR drop is open (listed in `signoff/pending`). Figures come from run `full-r2`: RTL 1861ebd, bench 4381ff8, flow and own checks of commit 379cfe4, and the sign-off configuration of commit 5ebd2ad, whose macro view changes only the power and IR figures, which were read again with it (later commits change documents only). Timing figures are sign-off's, with extracted parasitics, over both modes and the SS, TT and FF corners. The runs table in `runs/` lists every run.
 
 | target | measured | run |
 |---|---|---|
