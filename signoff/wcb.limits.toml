@@ -72,3 +72,7 @@ max = 4
 [[goal]]
 figure = "bench_snoop_hit_cycles"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 22931.1

@@ -148,9 +148,3 @@ sources.VSS = [
   ["M9", 113.726, 85.0], ["M9", 113.726, 91.0], ["M9", 113.726, 97.0],
   ["M9", 156.926, 85.0], ["M9", 156.926, 91.0], ["M9", 156.926, 97.0],
 ]
-
-# OUTLINE
-# Fixed at RTL freeze from the synthesis at 48 slots: 185.436 by 123.660 um.
-[[goal]]
-figure = "die_area_um2"
-max = 22931.1
