@@ -9,6 +9,48 @@ southwest corner). Its supplies ``VDD`` and ``VSS`` are the M9 straps of its
 power mesh. Signals inside the block route on M2 to M7, with M1 for pin
 access, and M8 and M9 carry only power.
 
+Supply interface
+----------------
+
+The block has one supply pair, ``VDD`` at 0.7 V and ``VSS``. Its pins are
+the M9 straps of its power mesh, 2 um wide and running north to south over
+the whole core. Each rail has a strap every 7.2 um, and the two rails
+alternate 3.6 um apart. The chip must feed each rail at the sites below,
+which the block's static drop was designed and signed off against. Each
+site is a pad about 14 um long and at least as wide as the strap, which
+contacts the strap at three 1.6 um squares 6 um apart. Coordinates are in
+um from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - rail
+     - strap centre x
+     - contact centres y
+   * - ``VDD``
+     - 9.326, 52.526, 95.726, 138.926
+     - 4, 10, 16; 58, 64, 70; 112, 118, 121.4
+   * - ``VSS``
+     - 27.326, 70.526, 113.726, 156.926
+     - 31, 37, 43; 85, 91, 97
+
+So each rail has a site every 43.2 um east to west and every 54 um south
+to north, and the ``VSS`` array is offset from the ``VDD`` array by half a
+pitch both ways. The top row of ``VDD`` is cut at 121.4 um, where the core
+ends. A chip grid with bumps at this pitch and these offsets meets it
+directly. A finer chip grid may feed more straps, which only lowers the
+block's drop.
+
+At the sustained workload the block draws 47.3 mW, or 67.6 mA on each rail
+(run ``full-r2``, each register-file macro taken as the specification's
+1.5 mW). That is 5.6 mA a ``VDD`` site and 8.4 mA a ``VSS`` site on
+average. The macro row along the south edge draws 15 mW of it, so the
+sites nearest that row carry more than the average. The specification's 3% of static
+drop (21 mV on each rail) is the block's own, from these feed points to the
+cell pins. The drop in the bumps, the package and the chip's grid above
+the feed points is the chip's, and comes on top.
+
 Hand-off views
 --------------
 

@@ -836,41 +836,131 @@ by ``signoff`` itself.
 Power grid
 ----------
 
+The chip feeds each rail at a site every 43.2 um east to west and every
+54 um south to north, with the ``VSS`` array offset by half a pitch both
+ways. Each site contacts one M9 strap at three 1.6 um squares over about
+14 um of its length. The sites are listed in the integration notes
+(section Supply interface) and in ``signoff/wcb.toml`` as
+``power.sources``. They are fixed, so the drop is met by the grid alone.
+
+At the workload the block draws 47.3 mW (run ``full-r2``), so each rail
+carries 67.6 mA. The 15 mW of the ten macros (21.4 mA) is drawn along the
+south edge, in about a quarter of the core, under the southern row of
+``VSS`` sites and on top of the southern row of ``VDD`` sites. The
+specification's 3% is 21 mV on each rail. We share it out as follows.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 34 16 50
+
+   * - part of the path
+     - budget
+     - what sets it
+   * - M9 and M8 mesh between the feed points
+     - 7 mV
+     - a site's current spreads over the mesh, whose sheet resistance is
+       the layer's 0.401 ohm a square times pitch over width
+   * - vias V5 to V8 and the M7 straps
+     - 2 mV
+     - number of cuts at each crossing, M7 pitch
+   * - M5 and M6 straps
+     - 3 mV
+     - distance from a cell to the nearest M6 to M7 via
+   * - rails on M1 and M2
+     - 4 mV
+     - distance from a cell to the nearest M5 strap, 28 ohm/um of rail
+   * - margin
+     - 5 mV
+     - placement and power of a later run
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
    * - layers
      - use
    * - M1, M2
      - rails on every row, 0.018 um
-   * - M5, M6
-     - straps of 0.12 and 0.288 um at a 5.4 um pitch
+   * - M5
+     - straps of 0.12 um, each rail every 2.7 um
+   * - M6
+     - straps of 0.288 um, each rail every 5.4 um
    * - macros
      - M5 straps at a 2.16 um pitch over each macro pick up its M4 supply
        bars and meet the M6 straps
    * - M7
-     - straps of 0.544 um at a 21.6 um pitch, joining M6 to M8 (about 5% of
-       the M7 tracks)
+     - straps of 0.544 um, each rail every 10.8 um
    * - M8, M9
-     - mesh of 1.6 um straps at a 21.6 um pitch, whose M9 straps are the
-       block's supply pins
+     - straps of 2 um (the layers' maximum width), each rail every 7.2 um,
+       the two rails 3.6 um apart. The M9 straps are the block's supply
+       pins, and every sixth strap of a rail holds feed points.
 
-Signals route on M1 to M7, and M8 and M9 carry only power.
+Signals route on M1 to M7, and M8 and M9 carry only power. V6 arrays are
+given a cut pitch of 0.08 um and V8 arrays one of 0.114 um, to keep the
+deck's via spacing.
 
-For IR analysis each macro is taken as 1.5 mW at full rate, which gives
-15 mW of macros. With about 25 mW of logic at 0.7 V the block draws about
-57 mA per rail. The specification's 3% is 21 mV of static drop on each
-rail.
+The first grid had the M8 and M9 straps at 1.6 um every 21.6 um (5.4 ohm a
+square for each rail's mesh), M5 every 5.4 um and M7 every 21.6 um. Sign-off
+read 5.43% of drop on ``VSS`` and 3.73% on ``VDD`` on the routed block
+(run ``full-r2``). We split the worst drop by layer with
+``scripts/ir_estimate.py``, which runs OpenROAD's grid analyzer with
+sign-off's feed points, its instance powers and the kit's resistances, and
+repeats the analysis with groups of layers made ideal from the top down.
+That split is an estimate for designing the grid, and sign-off's figures
+judge it. The mesh carried three quarters of the ``VSS`` drop. With
+2 um straps every 7.2 um its sheet resistance is 1.44 ohm a square, 3.75
+times lower. The rest of the worst drop was in the macro channels, whose
+rails are cut by the macro halos and reached a single M5 strap, and whose
+M6 straps met M7 up to 10 um away. M5 at 2.7 um and M7 at 10.8 um shorten
+both.
 
-The routed design (run ``full-r2``) draws 47.3 mW at the workload, with
-each macro at the specification's 1.5 mW. The kit's register-file view
-carries placeholder power of about 5.9 mW a macro, so sign-off reads a copy
-without it (``flow/macro_power_view.tcl``). Sign-off reads 5.43% of drop on
-VSS and 3.73% on VDD, worst along the macro row, 15 to 30 um south of the
-nearest VSS bumps (a bump every 43.2 by 54 um on each rail). The grid over
-the macro row and the bump plan do not meet the limit yet, and the change
-starts again from the floorplan.
+.. list-table:: Worst static drop in mV, split by layer (estimate on the placement of run ``full-r2``)
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - part
+     - VSS before
+     - VSS after
+     - VDD before
+     - VDD after
+     - budget
+   * - M9 and M8
+     - 28.10
+     - 5.86
+     - 15.00
+     - 5.23
+     - 7
+   * - vias V5 to V8, M7
+     - 2.17
+     - 0.51
+     - 2.27
+     - 0.27
+     - 2
+   * - M5 and M6
+     - 2.86
+     - 1.13
+     - 2.89
+     - 0.98
+     - 3
+   * - rails
+     - 4.87
+     - 2.48
+     - 5.94
+     - 3.39
+     - 4
+   * - total
+     - 38.00
+     - 9.98
+     - 26.10
+     - 9.87
+     - 16
+
+The grid takes more of the signal tracks than before. M5 loses about 15%
+of its tracks outside the macros (7.6% before), and M7 about 17% (8%
+before). In run ``full-r2`` global routing used 11.9% of M5 and 0.3% of
+M7, so both keep ample room. M6 is unchanged. The M2 to M5 via stacks at
+each rail crossing double with the M5 straps, and cost M3 and M4 tracks
+under each strap.
 
 Timing ECO
 ----------
