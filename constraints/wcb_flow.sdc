@@ -23,6 +23,12 @@ set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clo
 set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
 
+# SCAN INPUTS
+# Sign-off read the hold of the scan inputs up to 8 ps below the flow's own
+# figure, so the flow repairs them against a tester edge 15 ps earlier.
+set_input_delay {*}$clk_edge -min -15 $clk_scan_in
+set_input_delay {*}$pclk_edge -min -15 [get_ports {scan_in[15]}]
+
 # RESETS
 # The timer counts an input without a delay as unconstrained, so the flow gives both resets a zero delay. It
 # counts from the ideal clock edge, with no reference pin, so that the shared bounds into the reset
