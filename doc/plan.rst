@@ -656,8 +656,8 @@ synthesis of the frozen design, and it fixes the outline.
      - 1.4996:1
      -
 
-``signoff/wcb.toml`` holds the die area as a goal (``die_area_um2`` at most
-22,931.1). After the freeze, an RTL change needs a reason from a report, a
+The specification's limits hold the die area as a goal (``die_area_um2`` at
+most 22,931.1). After the freeze, an RTL change needs a reason from a report, a
 review finding or a failing test, and the change and its reason are listed
 here.
 
