@@ -1,7 +1,8 @@
 Bali-WCB design review
 ======================
 
-The plan was reviewed twice on paper. The first review read the requirements
+The plan was reviewed twice on paper before design work, and its power
+grid once more after the first routed block. The first review read the requirements
 and the first plan and worked concrete cases through ordinary operation,
 limits and mode changes, and the budgets. The second review read the plan
 after those fixes. Nothing was simulated, synthesized or placed in either
@@ -206,6 +207,88 @@ Second review
      - W beats keep flowing for every accepted AW while quiesced.
      - bench: quiesce set in each cycle between an AW and its last W beat.
        ``STATUS.IDLE`` sets and the B response leaves.
+
+Power-grid review
+-----------------
+
+The power grid was redesigned after the first routed block missed the
+static drop limit. A third review read only the requirements, the plan's
+power-grid section and the drop split by layer, with the kit's technology
+LEF and rule deck for the rules, and worked the cases below. It ran no
+flow. Its drop figures came from its own resistor model of the M8 and M9
+mesh, which read 1.3 times high against the routed block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PG-1
+     - The plan put the ``VSS`` sites half a pitch (21.6 um) east of the
+       ``VDD`` sites. That is three rail pitches of 7.2 um, so each ``VSS``
+       site would land on a ``VDD`` strap.
+     - high
+     - The statement was wrong, not the sites: they lie 18 um east (2.5
+       rail pitches) and 27 um north, and the plan and the integration
+       notes now say so and list them.
+     - sign-off's ir check, which fails a feed point that lies on no wire of
+       its net (seen with one ``VSS`` point moved onto a ``VDD`` strap of
+       ``full-r2``)
+   * - PG-2
+     - With site rows placed anywhere the plan's wording allowed, the mesh
+       alone reached about 9 mV on ``VSS`` at the south-east end of the
+       macro row and 8 mV on ``VDD`` at the north corners, over its 7 mV
+       budget, leaving 5 to 8 mV of margin.
+     - medium
+     - None to the grid. With the listed sites the analysis on the
+       placement of run ``full-r2`` reads 6.2 mV (``VSS``) at the
+       south-west corner, 4.6 mV at the north-east, 7.5 mV (``VDD``) at the
+       north-east, and the worst of 10.0 mV in the south-east channel
+       (trial c6; 9.4 and 10.9 mV with the flow's pitches).
+       Every site lies inside the core, so the straps need not reach the
+       die edge.
+     - sign-off ir on the routed block
+   * - PG-3
+     - 3% of the SS corner's 0.63 V is 18.9 mV, not 21 mV, and the current
+       there is 11% higher.
+     - medium
+     - The plan states the basis, which is sign-off's: the typical supply
+       and the workload's power at the typical corner. At 0.63 V the
+       estimate (10.9 mV, 12.1 mV scaled) would still be within 18.9 mV.
+     - sign-off ir on the routed block
+   * - PG-4
+     - The plan put M5's loss at 15% of its tracks (7.6% before). A strap
+       pair blocks 9 to 10 of 56.25 tracks, 16 to 18% (8 to 9% before), and
+       the pitches of 2.7 and 10.8 um are not whole numbers of tracks. The
+       M2 to M5 via stacks, not counted, break 8 to 11% of the M3 tracks and
+       one or two M4 tracks at every row edge.
+     - low
+     - M5 at 2.688 um and M7 at 10.752 um (56 and 168 tracks). The plan
+       gives the capacity that global routing measures on each layer.
+     - global routing of the run with the new grid: capacity per layer,
+       no overflow
+   * - PG-5
+     - The kit's own via rules meet the deck's V6 and V8 spacing, so the
+       cut pitches of 0.08 and 0.114 um have no stated cause.
+     - low
+     - None. The spacing comes from the arrays that pdngen generates, not
+       from the kit's via rules: its V6 cuts stand 34 nm apart without the
+       setting, and its V8 arrays at the default pitch are rejected by the
+       stream-out check. Both settings are kept as the tool's documented
+       workaround. No run here was made without them.
+     - sign-off DRC on the routed block
+
+The review also found these sound: the sheet resistance of the old and new
+meshes, the sum of the drop budget, the rail resistance of 28 ohm/um, the
+2 um straps on M8 and M9 against the maximum width and the 1 um spacing of
+wide metal, the minimum-cut rule of wide M8, the V6, V7 and V8 spacing and
+enclosure, the strap widths against the width tables, the straps in each
+macro channel, routing through a 10 um channel at about 75% of its
+vertical tracks, and the north edge's M5 pins between the straps.
 
 Coverage status
 ---------------

@@ -36,8 +36,8 @@ um from the block's lower left corner.
      - 31, 37, 43; 85, 91, 97
 
 So each rail has a site every 43.2 um east to west and every 54 um south
-to north, and the ``VSS`` array is offset from the ``VDD`` array by half a
-pitch both ways. The top row of ``VDD`` is cut at 121.4 um, where the core
+to north, and the ``VSS`` array lies 18 um east and 27 um north of the
+``VDD`` array. The top row of ``VDD`` is cut at 121.4 um, where the core
 ends. A chip grid with bumps at this pitch and these offsets meets it
 directly. A finer chip grid may feed more straps, which only lowers the
 block's drop.

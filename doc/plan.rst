@@ -837,8 +837,9 @@ Power grid
 ----------
 
 The chip feeds each rail at a site every 43.2 um east to west and every
-54 um south to north, with the ``VSS`` array offset by half a pitch both
-ways. Each site contacts one M9 strap at three 1.6 um squares over about
+54 um south to north. The ``VSS`` array lies 18 um east and 27 um north
+of the ``VDD`` array, which is 2.5 rail pitches of the M9 straps, so each
+site falls on a strap of its own rail. Each site contacts one M9 strap at three 1.6 um squares over about
 14 um of its length. The sites are listed in the integration notes
 (section Supply interface) and in ``signoff/wcb.toml`` as
 ``power.sources``. They are fixed, so the drop is met by the grid alone.
@@ -847,7 +848,10 @@ At the workload the block draws 47.3 mW (run ``full-r2``), so each rail
 carries 67.6 mA. The 15 mW of the ten macros (21.4 mA) is drawn along the
 south edge, in about a quarter of the core, under the southern row of
 ``VSS`` sites and on top of the southern row of ``VDD`` sites. The
-specification's 3% is 21 mV on each rail. We share it out as follows.
+specification's 3% is 21 mV on each rail, taken as sign-off takes it: the
+typical corner's 0.7 V and the workload's power at that corner. At the SS
+corner's 0.63 V the same 3% would be 18.9 mV. We share the 21 mV out as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -882,14 +886,14 @@ specification's 3% is 21 mV on each rail. We share it out as follows.
    * - M1, M2
      - rails on every row, 0.018 um
    * - M5
-     - straps of 0.12 um, each rail every 2.7 um
+     - straps of 0.12 um, each rail every 2.688 um (56 tracks)
    * - M6
      - straps of 0.288 um, each rail every 5.4 um
    * - macros
      - M5 straps at a 2.16 um pitch over each macro pick up its M4 supply
        bars and meet the M6 straps
    * - M7
-     - straps of 0.544 um, each rail every 10.8 um
+     - straps of 0.544 um, each rail every 10.752 um (168 tracks)
    * - M8, M9
      - straps of 2 um (the layers' maximum width), each rail every 7.2 um,
        the two rails 3.6 um apart. The M9 straps are the block's supply
@@ -912,9 +916,10 @@ judge it. The mesh carried three quarters of the ``VSS`` drop. With
 times lower. The rest of the worst drop was in the macro channels, whose
 rails are cut by the macro halos and reached a single M5 strap, and whose
 M6 straps met M7 up to 10 um away. M5 at 2.7 um and M7 at 10.8 um shorten
-both.
+both (trial c6 below). The flow takes 2.688 and 10.752 um, the nearest
+whole numbers of tracks, so that every strap blocks the same tracks.
 
-.. list-table:: Worst static drop in mV, split by layer (estimate on the placement of run ``full-r2``)
+.. list-table:: Worst static drop in mV, split by layer (estimate on the placement of run ``full-r2``, the grid of the flow after)
    :header-rows: 1
    :widths: 30 14 14 14 14 14
 
@@ -926,33 +931,33 @@ both.
      - budget
    * - M9 and M8
      - 28.10
-     - 5.86
+     - 5.35
      - 15.00
-     - 5.23
+     - 5.94
      - 7
    * - vias V5 to V8, M7
      - 2.17
-     - 0.51
+     - 0.45
      - 2.27
-     - 0.27
+     - 0.26
      - 2
    * - M5 and M6
      - 2.86
-     - 1.13
+     - 1.27
      - 2.89
      - 0.98
      - 3
    * - rails
      - 4.87
-     - 2.48
+     - 2.28
      - 5.94
-     - 3.39
+     - 3.72
      - 4
    * - total
      - 38.00
-     - 9.98
+     - 9.35
      - 26.10
-     - 9.87
+     - 10.90
      - 16
 
 The grid takes more of the signal tracks than before. M5 loses about 15%

@@ -12,11 +12,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 at half the M6 pitch keeps every rail within 1.35 um of a strap, also
-# the short rails of the macro channels.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# M5 at about half the M6 pitch keeps every rail within 1.35 um of a strap,
+# also the short rails of the macro channels. Both M5 and M7 pitches are whole
+# numbers of routing tracks.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.688 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.752 -offset 2.0
 
 # M8 and M9 carry nothing else, so their straps are as wide as the layers
 # allow (2 um) and a rail's straps repeat every 7.2 um. The feed points of the

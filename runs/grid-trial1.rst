@@ -73,6 +73,11 @@ Trials
      - c1, M7 every 5.4 um, M5 every 2.7 um
      - 9.12
      - 8.85
+   * - c8
+     - c6 with M5 every 2.688 um and M7 every 10.752 um, whole numbers of
+       tracks (``flow/pdn.tcl``)
+     - 9.35
+     - 10.90
 
 In c1 the split was 5.54, 0.74, 2.87 and 5.35 mV on ``VSS`` (the same
 order as above), so the rails of the channels became the largest part. M7
@@ -85,15 +90,26 @@ together (c6) gave::
     VDD split: M9 and M8 5.23, vias and M7 0.27, M5 and M6 0.98, rails 3.39 mV
 
 Halving the M7 pitch again (c5) gained under 1 mV for twice the M7 straps,
-so c6 is the grid of ``flow/pdn.tcl``. Its estimate leaves 11 mV of the
-21 mV on each rail as margin.
+so we took c6. The design review then asked for pitches that are whole
+numbers of routing tracks, which gave c8, the grid of ``flow/pdn.tcl``::
+
+    VSS split: M9 and M8 5.35, vias and M7 0.45, M5 and M6 1.27, rails 2.28 mV
+    VDD split: M9 and M8 5.94, vias and M7 0.26, M5 and M6 0.98, rails 3.72 mV
+
+Its estimate leaves 10.1 mV of the 21 mV on the worse rail (``VDD``) as
+margin.
+
+Sign-off's power and ir checks extract the routed wires, and on a
+global-route database they stop with "extraction found no routed net". So
+before detailed routing the grid is judged by this estimate, and sign-off
+reads it first on the detailed-routed database.
 
 Pictures
 --------
 
 ``grid-trial1_vss_before.png`` and ``grid-trial1_vdd_before.png`` are
 sign-off's drop maps of ``full-r2``, and ``grid-trial1_*_after.png`` the
-estimate of c6, drawn by ``scripts/ir_map.py`` (0.5 um pixels, blue no drop,
+estimate of c8, drawn by ``scripts/ir_map.py`` (0.5 um pixels, blue no drop,
 red 21 mV and above). The after maps come from the clock-tree database,
 which has no filler cells, so they show more white.
 
