@@ -103,6 +103,30 @@ with extracted parasitics, over both modes and all corners.
      - 0 in the router; deck passes on 50 of 247 windows
      - 61,715 counted, 9,571 um2
 
+Power-grid trials, drop estimates on ``full-r2``'s placement and power
+(sign-off read 38.0 mV on ``VSS`` and 26.1 mV on ``VDD`` for that run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - run
+     - grid
+     - VSS (mV)
+     - VDD (mV)
+   * - ``grid-trial1`` c1
+     - M8, M9 straps of 2 um every 7.2 um per rail
+     - 14.50
+     - 15.50
+   * - ``grid-trial1`` c6
+     - c1, M7 every 10.8 um, M5 every 2.7 um
+     - 9.98
+     - 9.87
+   * - ``grid-trial1`` c8
+     - c6 on whole tracks (M5 2.688 um, M7 10.752 um), ``flow/pdn.tcl``
+     - 9.35
+     - 10.90
+
 Sign-off runs with ``--only`` on the RTL:
 
 .. list-table::
@@ -137,7 +161,7 @@ Sign-off runs with ``--only`` on the RTL:
 
 Each run that decided something has a record of its own under its name
 (synth-s64, place-r2, place-r6, cts-trial1, cts-trial2, full-r1,
-cts-trial3, full-r2, bench-mutants), and own-checks lists the
+cts-trial3, full-r2, bench-mutants, grid-trial1), and own-checks lists the
 bad inputs on which each own check was seen to fail. ``layout.png`` and
 ``place_congestion.png`` are from place-r6; ``full-r2_*.png`` are the final
 report's pictures of full-r2, scaled down with ImageMagick. ``signoff.csv``
