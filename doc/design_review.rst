@@ -269,8 +269,8 @@ mesh, which read 1.3 times high against the routed block.
      - low
      - M5 at 2.688 um and M7 at 10.752 um (56 and 168 tracks). The plan
        gives the capacity that global routing measures on each layer.
-     - global routing of the run with the new grid: capacity per layer,
-       no overflow
+     - global routing with the new grid: capacity down 4.5% on M3, 2.3% on
+       M4, 5.7% on M5 and 5.3% on M7, no overflow
    * - PG-5
      - The kit's own via rules meet the deck's V6 and V8 spacing, so the
        cut pitches of 0.08 and 0.114 um have no stated cause.

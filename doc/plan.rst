@@ -960,12 +960,43 @@ whole numbers of tracks, so that every strap blocks the same tracks.
      - 10.90
      - 16
 
-The grid takes more of the signal tracks than before. M5 loses about 15%
-of its tracks outside the macros (7.6% before), and M7 about 17% (8%
-before). In run ``full-r2`` global routing used 11.9% of M5 and 0.3% of
-M7, so both keep ample room. M6 is unchanged. The M2 to M5 via stacks at
-each rail crossing double with the M5 straps, and cost M3 and M4 tracks
-under each strap.
+The grid takes more of the signal tracks than before. By the layer rules a
+pair of M5 straps blocks 9 to 10 of every 56 tracks (16 to 18%, 8 to 9%
+before), M7 about 17% (8% before) and M6 is unchanged. The M2 to M5 via
+stacks at every rail crossing double with the M5 straps and break some M3
+and M4 tracks under each strap. Global routing measures the capacity that
+is left, outside the macros as well as over them:
+
+.. list-table:: Global routing capacity (run ``full-r2`` and the grid of ``flow/pdn.tcl``, same netlist)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - layer
+     - capacity before
+     - capacity after
+     - use after
+   * - M3
+     - 708,380
+     - 676,770 (-4.5%)
+     - 39.4%
+   * - M4
+     - 545,779
+     - 533,055 (-2.3%)
+     - 29.9%
+   * - M5
+     - 545,836
+     - 514,591 (-5.7%)
+     - 14.0%
+   * - M6
+     - 375,116
+     - 374,548 (-0.2%)
+     - 12.6%
+   * - M7
+     - 396,620
+     - 375,482 (-5.3%)
+     - 0.7%
+
+Global routing had no overflow with either grid.
 
 Timing ECO
 ----------
