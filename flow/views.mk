@@ -96,3 +96,18 @@ $(VIEW_MODES:%=$(VIEWS)/wcb_%.sdc): $(VIEWS)/wcb_%.sdc: $(VIEW_WORK)/source.sha 
 	VIEWS_LIBS="$(call view_libs,slow)" VIEWS_PARASITICS=$(call view_parasitics,slow) \
 	VIEWS_OUTPUT=$@ PLATFORM_DIR=$(PLATFORM_COPY) \
 	  $(call view_session,scripts/views/mode_sdc.tcl)
+
+# READ-BACK
+# The abstract and each corner's model read as a chip top would, and the same
+# figures from the block's own netlist and SPEF, one session each.
+VIEW_READBACK = $(VIEWS)/readback
+
+.PHONY: views-readback
+views-readback: $(VIEW_FILES) scripts/views/readback.tcl
+	@mkdir -p $(VIEW_READBACK)
+	for corner in $(VIEW_CORNERS); do for mode in model block; do \
+	  READBACK_VIEWS=$(VIEWS) READBACK_PLATFORM=$(PLATFORM_COPY) READBACK_CORNER=$$corner READBACK_MODE=$$mode \
+	  READBACK_OUT=$(VIEW_READBACK)/$${mode}_$$corner.rpt \
+	    $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/views/readback.tcl \
+	    > $(VIEW_READBACK)/$${mode}_$$corner.log 2>&1 || { tail -n 5 $(VIEW_READBACK)/$${mode}_$$corner.log; exit 1; }; \
+	done; done

@@ -341,3 +341,17 @@ clk net, it failed::
 
     FAIL scan_chains: chain 3 forks or stops after scan_in; chain 15 holds apb_prdata\[4\]_reg on clk; 815 of 12556 scan flops on no chain
     9 passed, 1 failed
+
+View read-back
+--------------
+
+``scripts/views/readback.tcl`` (``make views-readback``) reads the abstract
+and one corner's model as a chip top would and takes setup, hold and clock
+to output at a few ports of each interface. It was run on the views of
+``full-r2`` in a scratch folder and failed on two bad copies:
+
+- the slow model with the ``setup_rising`` group of ``ring_in_valid``
+  removed: "ERROR: ring_in_valid has no setup check against clk", then
+  "ERROR: 1 figure(s) could not be read", exit 1;
+- the abstract with the macro renamed: "ERROR: .../wcb.lef has no macro
+  wcb", exit 1.
