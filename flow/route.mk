@@ -3,6 +3,7 @@
 # power mesh. The layer limits are the platform's, which the floorplan check
 # compares with the specification's.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
+export POST_GLOBAL_ROUTE_TCL = flow/route_post_grt.tcl
 
 # DETAILED ROUTE
 export DETAILED_ROUTE_END_ITERATION = 64
