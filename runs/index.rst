@@ -102,6 +102,16 @@ with extracted parasitics, over both modes and all corners.
      - 0
      - 0 in the router; deck passes on 50 of 247 windows
      - 61,715 counted, 9,571 um2
+   * - ``full-r3``
+     - 1861ebd, 48 slots
+     - clean checkout to sign-off, SIGNOFF FAIL (slew on one net); IR drop
+       1.35% and 1.41%
+     - +6.2
+     - 0
+     - +3.6 at FF
+     - 0
+     - 0 in the router; deck passes on 50 of 247 windows
+     - 61,816 counted, 9,580 um2
 
 Power-grid trials, drop estimates on ``full-r2``'s placement and power
 (sign-off read 38.0 mV on ``VSS`` and 26.1 mV on ``VDD`` for that run):
@@ -161,8 +171,11 @@ Sign-off runs with ``--only`` on the RTL:
 
 Each run that decided something has a record of its own under its name
 (synth-s64, place-r2, place-r6, cts-trial1, cts-trial2, full-r1,
-cts-trial3, full-r2, bench-mutants, grid-trial1), and own-checks lists the
+cts-trial3, full-r2, bench-mutants, grid-trial1, full-r3), and own-checks lists the
 bad inputs on which each own check was seen to fail. ``layout.png`` and
 ``place_congestion.png`` are from place-r6; ``full-r2_*.png`` are the final
 report's pictures of full-r2, scaled down with ImageMagick. ``signoff.csv``
 holds the figures that ``signoff run --record`` wrote for full-r2.
+``full-r3_*_drop.png`` are sign-off's drop maps of full-r3 and
+``grid-trial1_*.png`` those of the grid trials, drawn by
+``scripts/ir_map.py``.
