@@ -364,3 +364,22 @@ run passed on the current RTL in the sign-off's bench check (run
    * - R2-4
      - ``+test=apb``
      - passes
+   * - PG-1
+     - sign-off ir
+     - passes (run ``full-r3``); a ``VSS`` feed point moved onto a ``VDD``
+       strap fails it ("lies on no wire of VSS")
+   * - PG-2
+     - sign-off ir
+     - passes (run ``full-r3``): 9.48 mV on ``VSS`` and 9.89 mV on ``VDD``
+       at their worst points, in the macro row
+   * - PG-3
+     - sign-off ir
+     - passes at 0.7 V with 11 mV to spare. The drop was not computed at
+       0.63 V; the 9.9 mV read at 0.7 V is also under that corner's 18.9 mV
+   * - PG-4
+     - global routing
+     - no overflow; capacity down 4.5% on M3 and 5.7% on M5 (run
+       ``full-r3``)
+   * - PG-5
+     - sign-off DRC
+     - passes (run ``full-r3``, 50 of 247 windows)

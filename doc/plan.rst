@@ -998,6 +998,12 @@ is left, outside the macros as well as over them:
 
 Global routing had no overflow with either grid.
 
+On the first routed block with this grid (run ``full-r3``) sign-off reads
+1.35% (9.48 mV) on ``VSS`` and 1.41% (9.89 mV) on ``VDD``, so 11 mV of each
+rail's 21 mV is left. The estimate on that block splits the worst ``VDD``
+drop into 4.8 mV in M9 and M8, 0.3 mV in the vias and M7, 1.0 mV in M5 and
+M6 and 4.0 mV in the rails, each within its budget.
+
 Timing ECO
 ----------
 
