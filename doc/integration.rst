@@ -42,14 +42,318 @@ ends. A chip grid with bumps at this pitch and these offsets meets it
 directly. A finer chip grid may feed more straps, which only lowers the
 block's drop.
 
-At the sustained workload the block draws 47.3 mW, or 67.6 mA on each rail
-(run ``full-r2``, each register-file macro taken as the specification's
-1.5 mW). That is 5.6 mA a ``VDD`` site and 8.4 mA a ``VSS`` site on
+At the sustained workload the block draws 47.4 mW, or 67.8 mA on each rail
+(run ``full-r3``, each register-file macro taken as the specification's
+1.5 mW). That is 5.6 mA a ``VDD`` site and 8.5 mA a ``VSS`` site on
 average. The macro row along the south edge draws 15 mW of it, so the
 sites nearest that row carry more than the average. The specification's 3% of static
 drop (21 mV on each rail) is the block's own, from these feed points to the
-cell pins. The drop in the bumps, the package and the chip's grid above
-the feed points is the chip's, and comes on top.
+cell pins, and sign-off reads 9.5 mV on ``VSS`` and 9.9 mV on ``VDD`` with
+these feed points (run ``full-r3``). The drop in the bumps, the package and
+the chip's grid above the feed points is the chip's, and comes on top.
+
+Clock entry
+-----------
+
+Both clocks enter on the west edge. ``clk`` enters alone at the southwest
+corner on M6. It is the lowest pin of the west edge, and its centre lies
+2.64 um above the south edge in the abstract, inside the 5 um corner that
+the layout check allows. ``pclk`` enters on M4 among the APB pins, with its
+centre about 38.3 um above the south edge. From south to north the west
+edge carries ``clk``, ``rst_n``, the scan ports, ``pclk``, ``presetn`` and
+the APB port.
+
+The block's port delays count from the mean clock arrival at its registers,
+as the constraints do. The chip's clock spine must therefore balance that
+mean arrival, and not the ``clk`` pin, against the registers of the ring
+stop and the fabric bridge that face the block. The spine reaches the
+``clk`` pin of each instance earlier than those registers by the block's
+insertion delay to the mean arrival. The same holds for ``pclk`` against
+the registers of the APB requester. ``pclk`` is asynchronous to ``clk``,
+and every crossing between them is synchronized inside the block, so the
+two clocks need no balance against each other. The timing models carry the
+block's clock tree path in every arc (see Timing models).
+
+The figures below are those of run ``full-r3`` for ``clk`` in ``func`` mode,
+read by the block's own clock check with the routed parasitics and the
+late derate. Insertion is the latest arrival at a register or macro clock
+pin, and the mean arrival is the one that the port delays count from. Skew
+is the latest minus the earliest arrival, and the port register offset is
+the largest distance between a port register's arrival and the mean. The
+plan limits insertion to 350 ps and skew to 80 ps, and keeps every port
+register within 47 ps (5% of the period) of the mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - corner
+     - insertion (ps)
+     - mean arrival (ps)
+     - skew (ps)
+     - port register offset (ps)
+   * - SS, 0.63 V, 100 C
+     - 279.3
+     - 249.6
+     - 56.1
+     - 14.3
+   * - TT, 0.70 V, 25 C
+     - 215.1
+     - 193.8
+     - 43.3
+     - 10.9
+   * - FF, 0.77 V, 0 C
+     - 180.5
+     - 163.9
+     - 36.3
+     - 9.2
+
+Ports
+-----
+
+Each budget is the chip's share of the cycle, counted from the clock edge
+at the block's mean register arrival. An input budget is the latest time
+after that edge at which the chip's signal may settle at the pin. An output
+budget is the time that the chip's path from the pin to its register may
+take, its setup included. The minimum delay is 0 ps at every timed port,
+both ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 18 18
+
+   * - interface
+     - ports
+     - clock
+     - input budget
+     - output budget
+   * - ring ingress, snoop, fence acknowledge and egress
+     - ``ring_*``
+     - ``clk``
+     - 375 ps
+     - 375 ps
+   * - AXI slave
+     - ``s_axi_*``
+     - ``clk``
+     - 470 ps
+     - 470 ps
+   * - AXI master
+     - ``m_axi_*``
+     - ``clk``
+     - 470 ps
+     - 470 ps
+   * - APB
+     - ``apb_*``
+     - ``pclk``
+     - 4 ns
+     - 4 ns
+   * - scan, chains 0 to 14
+     - ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``
+     - ``clk``
+     - 281.25 ps, 3 ns in shift
+     - 281.25 ps, 3 ns in shift
+   * - scan, chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 3 ns
+     - 3 ns
+   * - reset of the ring stop
+     - ``rst_n``
+     - none
+     - at most 700 ps from the pin to its synchronizer
+     -
+   * - APB reset
+     - ``presetn``
+     - none
+     - at most 3 ns from the pin to its synchronizer
+     -
+
+The scan ports leave the tester 30% of their chain clock's period. In
+shift mode both clocks run at 10 ns, the other ports keep the delays of the
+table, and every scan port gets 3 ns. The tester changes ``scan_en`` only
+while ``clk`` is stopped or at least ten ``clk`` cycles ahead of the next
+edge that must see the new value (the Bali-WCB interface specification,
+section Scan).
+
+The resets are asynchronous and feed only their two-flop synchronizers, so
+they have no input delay. Their bound keeps each wire within one period of
+its own clock, and their hold is not checked. The block was timed with a
+``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output, and
+with 28 ps of setup and 8 ps of hold uncertainty on both clocks.
+
+Pins sit on routing tracks and are spread evenly along each edge between
+5 um corner keep-outs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 50 14
+
+   * - edge
+     - layer
+     - ports
+     - pins
+   * - north
+     - M5
+     - the ring groups, in the ring stop's order below
+     - 744
+   * - east
+     - M4 and M6, alternating
+     - AXI slave (360) in the south, AXI master (369) north of it
+     - 729
+   * - west
+     - M4 and M6, alternating
+     - from the south ``rst_n``, scan (33), ``pclk``, ``presetn``, APB (81)
+     - 117
+   * - southwest corner
+     - M6
+     - ``clk``
+     - 1
+
+The north edge follows the ring stop's order. The four groups run from west
+to east as in the table below, and bits of every bus run from bit 0 in the
+west. Within the ingress, snoop and egress groups the signals follow the
+port tables of the Bali-WCB interface specification. The specification
+has no port table for the acknowledge pair, so its order comes from the
+port list of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 56 14
+
+   * - order
+     - group
+     - signals, west to east
+     - pins
+   * - 1
+     - ring ingress
+     - ``ring_in_valid``, ``ring_in_core``, ``ring_in_fence``,
+       ``ring_in_addr``, ``ring_in_strb``, ``ring_in_data``,
+       ``ring_in_ready``
+     - 349
+   * - 2
+     - ring snoop
+     - ``ring_snp_valid``, ``ring_snp_tag``, ``ring_snp_addr``,
+       ``ring_snp_ready``, ``ring_snp_rsp_valid``, ``ring_snp_rsp_tag``,
+       ``ring_snp_rsp_hit``
+     - 58
+   * - 3
+     - fence acknowledge
+     - ``ring_ack_valid``, ``ring_ack_core``
+     - 5
+   * - 4
+     - ring egress
+     - ``ring_out_valid``, ``ring_out_addr``, ``ring_out_dma_id``,
+       ``ring_out_beat``, ``ring_out_strb``, ``ring_out_data``,
+       ``ring_out_ready``
+     - 332
+
+Resets and quiesce
+------------------
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer in the block, and every flip-flop behind it is reset
+synchronously. The minimum lengths are counted in cycles of the reset's
+own clock, which must therefore run while the reset is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 40 34
+
+   * - reset
+     - minimum length
+     - what it does alone
+     - first access after it
+   * - ``rst_n``
+     - 64 ``clk`` cycles
+     - Every buffered line, pending snoop, armed fence and outstanding
+       write count is dropped, and the counters are cleared. The APB
+       registers keep their values and are sent to the ``clk`` domain
+       again once ``STATUS.CLK_RUN`` rises.
+     - A transfer on a ``clk`` port can be presented in the first cycle
+       after the reset ends, and it is accepted once its ready rises. APB
+       accesses go on throughout.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - The APB registers return to their reset values (``QUIESCE`` off,
+       ``IDLE_TIME`` 64), and these values are sent to the ``clk`` domain.
+       Traffic in the ``clk`` domain goes on throughout.
+     - An APB access can be presented in the first cycle after the reset
+       ends, and it completes once ``apb_pready`` rises.
+   * - both
+     - the longer of the two
+     - The block starts empty with reset values.
+     - as for each reset alone
+
+The specification sets no order between the two resets. While a domain is
+in reset, and until the first cycle after its synchronized reset ends, its
+ports accept no transfer. In the ``clk`` domain the ready outputs,
+``m_axi_bready`` and the valid outputs are low, and a fence acknowledge or
+B response presented then is lost. In the ``pclk`` domain ``apb_pready``
+is low. The specification does not give the number of cycles from the
+release of a pin to the first rise of a ready. The full rules are in the
+Bali-WCB interface specification, section Resets.
+
+The specification takes the ring stop and the fabric bridge to be reset
+with ``rst_n``. A burst cut on the AXI master or a snoop left without a
+response is then the expected outcome. A stray B response or fence
+acknowledge after the reset is ignored and counted in ``STRAY_B`` or
+``STRAY_ACK``.
+
+Software drains the block before a reset of ``rst_n`` alone:
+
+1. Set ``CTRL.QUIESCE``.
+2. Wait until ``STATUS.IDLE`` reads 1.
+3. Hold ``rst_n`` low for at least 64 ``clk`` cycles.
+
+While ``QUIESCE`` is set, ``ring_in_ready`` is low for every core and no
+new AW is accepted on the AXI slave. Snoops are still accepted and
+answered, W beats are taken until every accepted AW has its data, and every
+open line is closed and released. ``IDLE`` rises when no line is buffered,
+every accepted AXI slave burst has its B response, every AXI master write
+has its B response, no fence is armed and no snoop is pending. The ring
+egress, the B channel of the AXI master and the fence acknowledges must
+therefore keep running until then. ``STATUS.IDLE`` reaches the APB side
+through a snapshot, and a read returns a value at most 16 ``pclk`` cycles
+old. The procedure is given in the Bali-WCB interface specification,
+section Quiesce.
+
+The writable registers are ``CTRL`` and ``IDLE_TIME``. After each reset
+software writes them again as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - reset
+     - registers after it
+     - writes needed
+   * - ``rst_n`` alone
+     - Every APB register keeps its value and is sent again to the ``clk``
+       domain. ``STATUS.CFG_PENDING`` reads 0 once the values have arrived.
+       The counters are cleared.
+     - Clear ``CTRL.QUIESCE``, which is still set from the drain, to reopen
+       the ports.
+   * - ``presetn`` alone
+     - ``CTRL`` reads 0 and ``IDLE_TIME`` 64. The counters keep counting,
+       because only ``rst_n`` clears them.
+     - Write ``IDLE_TIME`` if the chip uses another value. A set
+       ``QUIESCE`` is lost and the ports reopen, so set it again if the
+       block must stay drained.
+   * - both
+     - Every register holds its reset value.
+     - Write ``IDLE_TIME`` if the chip uses another value.
+
+Register-file model
+-------------------
+
+The ten ``fakeregfile_64x64`` macros have a Liberty view at the typical
+corner only, and the kit gives them no layout beyond their LEF abstract.
+The block's sign-off times their arcs with a 10% derate, early and late, at
+every corner in place of the 5% of the other cells, as the Bali-WCB plan,
+section Withdrawn shape and derate, sets it. Every figure that involves the
+macros, such as the path from a macro read to the egress registers, is
+therefore an estimate, and so is the power of the macro row, which takes
+each macro at the specification's 1.5 mW.
 
 Hand-off views
 --------------
@@ -149,48 +453,133 @@ trial database, removing the uncertainty, the 5% derates or the macro's 10%
 derate from the SDC left the model file unchanged, so the top applies its
 own.
 
-Figures from the trial database (after the clock tree, with placement
-parasitics, first load point, rising edges):
+The views were read back as a chip top would (``make views-readback``,
+``scripts/views/readback.tcl``): the abstract in a plain OpenROAD session
+(185.436 by 123.660 um, 1,591 signal pins, ``VDD`` and ``VSS``), and each
+corner's model linked under a generated top with propagated clocks, zero
+port delays and 10 fF on each output. The same figures were then taken
+from the block's own netlist and SPEF with the corner's cell libraries, in
+the same kind of session. The tables are from the views of run
+``full-r2``, the last routed database for which views were built.
 
-.. list-table::
+.. list-table:: Inputs: setup and hold of the model against the clock at the block's ``clk`` or ``pclk`` pin (ps)
    :header-rows: 1
-   :widths: 34 22 15 15 14
+   :widths: 24 10 17 17 16 16
 
-   * - arc
-     - pin
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - clock to output
-     - ``ring_out_valid``
-     - 477.5
-     - 360.2
-     - 293.9
-   * - clock to output
-     - ``m_axi_awvalid``
-     - 429.7
-     - 324.9
-     - 266.0
-   * - setup
-     - ``ring_in_valid``
-     - 16.7
-     - -10.6
-     - -26.0
-   * - hold
-     - ``ring_in_valid``
-     - 201.4
-     - 154.0
-     - 130.7
-   * - clock tree path, maximum
+   * - port
+     - clock
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``ring_in_valid``
      - ``clk``
-     - 373.8
-     - 307.0
-     - 272.7
-   * - clock tree path, minimum
+     - 92.9
+     - 126.8
+     - 16.6
+     - 89.6
+   * - ``ring_in_data[0]``
      - ``clk``
-     - 274.3
-     - 216.6
-     - 183.3
+     - -71.3
+     - 104.9
+     - -76.7
+     - 99.1
+   * - ``s_axi_awvalid``
+     - ``clk``
+     - -85.2
+     - 123.3
+     - -80.5
+     - 105.1
+   * - ``s_axi_wdata[0]``
+     - ``clk``
+     - -89.1
+     - 124.1
+     - -86.3
+     - 109.4
+   * - ``m_axi_wready``
+     - ``clk``
+     - 147.7
+     - 83.7
+     - 115.3
+     - 75.8
+   * - ``apb_psel``
+     - ``pclk``
+     - 288.6
+     - -52.0
+     - 135.1
+     - -7.7
+   * - ``scan_in[0]``
+     - ``clk``
+     - -98.0
+     - 130.4
+     - -87.2
+     - 109.5
+   * - ``scan_in[15]``
+     - ``pclk``
+     - 5.9
+     - 23.3
+     - -6.2
+     - 26.6
+
+.. list-table:: Outputs: clock to output at 10 fF, model and block, latest and earliest (ps)
+   :header-rows: 1
+   :widths: 22 8 18 18 17 17
+
+   * - port
+     - clock
+     - model SS
+     - block SS
+     - model FF
+     - block FF
+   * - ``ring_out_valid``
+     - ``clk``
+     - 419.6 / 407.1
+     - 393.8 / 365.3
+     - 250.9 / 248.6
+     - 239.1 / 227.1
+   * - ``s_axi_bvalid``
+     - ``clk``
+     - 426.7 / 405.9
+     - 401.2 / 368.5
+     - 252.5 / 249.4
+     - 241.0 / 230.0
+   * - ``m_axi_awvalid``
+     - ``clk``
+     - 396.2 / 381.5
+     - 370.6 / 344.4
+     - 237.2 / 234.4
+     - 225.5 / 214.9
+   * - ``apb_prdata[0]``
+     - ``pclk``
+     - 241.8 / 231.0
+     - 215.5 / 200.1
+     - 133.5 / 131.8
+     - 121.3 / 116.0
+   * - ``scan_out[0]``
+     - ``clk``
+     - 375.9 / 375.7
+     - 361.4 / 348.2
+     - 230.0 / 229.8
+     - 222.8 / 215.9
+
+Setup and hold of the models equal the block's own figures to 0.1 ps at
+every corner. Clock to output does not:
+
+- The latest clock to output of the models is 11 to 26 ps later than the
+  block's own (ring_out_valid 419.6 against 393.8 ps at SS). Part of it is
+  the output pin's capacitance in the model (4.4 fF on ``ring_out_valid``,
+  12.3 fF on ``s_axi_bvalid``), which the top adds to its own load, and
+  the rest lies in the tables themselves, about 15 ps above the block at
+  the first load point. We have not found why. The models are pessimistic
+  for setup at the top by that much.
+- A model has one clock to output table per edge, so its earliest clock to
+  output is 23 to 42 ps later than the block's earliest (407.1 against
+  365.3 ps at SS). The top's hold check on paths from these outputs is
+  therefore optimistic by that much, and the top must keep that margin on
+  them or time them flat.
+- With ideal clocks at the top, OpenSTA takes the model's clock tree path
+  off every arc. The top must propagate its clocks to read the figures
+  above.
 
 Parasitics
 ~~~~~~~~~~
@@ -224,12 +613,21 @@ Known limits
   does not change them.
 - The per-corner SPEF names carry one extraction, as described under
   Parasitics.
-- Until the routed database exists, the views were made only from the
-  database after clock tree synthesis of a clock-stage trial, with
-  placement parasitics. That database has no GDS and no SPEF, so those two
-  views were not made from it. The figures above are the trial's, not those
-  of the final block.
-- No top has read these views yet.
+- The views built and read back so far are those of run ``full-r2``. The
+  views of the signed-off database have not been built yet.
+- The models have no arcs for ``scan_en``, ``rst_n`` and ``presetn``. The
+  models are written in ``func`` mode with ``scan_en`` held low, and the
+  resets are bounded only by ``set_max_delay`` to their synchronizers.
+- After a drained reset of ``rst_n`` alone, the ``clk`` domain starts with
+  the reset values of ``QUIESCE`` (0) and ``IDLE_TIME`` (64) until the APB
+  values, still set, arrive again through the configuration handshake. The
+  ring ingress and the AXI slave can therefore accept traffic for a few
+  cycles in between. The interface specification does not cover this.
+- The specification gives no order between the two resets and no count of
+  cycles from the release of a reset to the first ready.
+- Sign-off's DRC deck ran on 50 of the die's 247 windows of 10 um. The rest
+  of the die was not checked by the deck.
+- Only the read-back session above has read these views. No chip top has.
 
 Trial builds
 ~~~~~~~~~~~~
