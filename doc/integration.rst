@@ -74,7 +74,7 @@ and every crossing between them is synchronized inside the block, so the
 two clocks need no balance against each other. The timing models carry the
 block's clock tree path in every arc (see Timing models).
 
-The figures below are those of run ``full-r3`` for ``clk`` in ``func`` mode,
+The figures below are those of run ``full-r4`` for ``clk`` in ``func`` mode,
 read by the block's own clock check with the routed parasitics and the
 late derate. Insertion is the latest arrival at a register or macro clock
 pin, and the mean arrival is the one that the port delays count from. Skew
@@ -93,20 +93,20 @@ register within 47 ps (5% of the period) of the mean.
      - skew (ps)
      - port register offset (ps)
    * - SS, 0.63 V, 100 C
-     - 279.3
-     - 249.6
-     - 56.1
-     - 14.3
+     - 278.7
+     - 249.7
+     - 55.3
+     - 13.8
    * - TT, 0.70 V, 25 C
-     - 215.1
+     - 214.6
      - 193.8
-     - 43.3
-     - 10.9
+     - 42.5
+     - 10.5
    * - FF, 0.77 V, 0 C
-     - 180.5
+     - 180.1
      - 163.9
-     - 36.3
-     - 9.2
+     - 35.7
+     - 9.0
 
 Ports
 -----

@@ -112,6 +112,15 @@ with extracted parasitics, over both modes and all corners.
      - 0
      - 0 in the router; deck passes on 50 of 247 windows
      - 61,816 counted, 9,580 um2
+   * - ``full-r4``
+     - 1861ebd, 48 slots
+     - clean checkout to sign-off, SIGNOFF PASS, every own check passes
+     - +6.0
+     - 0
+     - +6.5 at FF
+     - 0
+     - 0 in the router; deck passes on 50 of 247 windows
+     - 61,837 counted, 9,585 um2
 
 Power-grid trials, drop estimates on ``full-r2``'s placement and power
 (sign-off read 38.0 mV on ``VSS`` and 26.1 mV on ``VDD`` for that run):
@@ -171,11 +180,15 @@ Sign-off runs with ``--only`` on the RTL:
 
 Each run that decided something has a record of its own under its name
 (synth-s64, place-r2, place-r6, cts-trial1, cts-trial2, full-r1,
-cts-trial3, full-r2, bench-mutants, grid-trial1, full-r3), and own-checks lists the
+cts-trial3, full-r2, bench-mutants, grid-trial1, full-r3, full-r4), and own-checks lists the
 bad inputs on which each own check was seen to fail. ``layout.png`` and
 ``place_congestion.png`` are from place-r6; ``full-r2_*.png`` are the final
 report's pictures of full-r2, scaled down with ImageMagick. ``signoff.csv``
-holds the figures that ``signoff run --record`` wrote for full-r2.
-``full-r3_*_drop.png`` are sign-off's drop maps of full-r3 and
+holds the figures that ``signoff run --record`` wrote for full-r4.
+``full-r4_routing.png`` and ``full-r4_congestion.png`` are the final
+database's pictures (``flow/save_layout.tcl``), scaled down with
+ImageMagick.
+``full-r3_*_drop.png`` and ``full-r4_*_drop.png`` are sign-off's drop
+maps of those runs and
 ``grid-trial1_*.png`` those of the grid trials, drawn by
 ``scripts/ir_map.py``.
