@@ -112,7 +112,9 @@ with 47.44 mW at the workload. Split by layer with ``scripts/ir_estimate.py
      - 3.95
 
 The estimate of ``grid-trial1`` on the old
-placement (9.35 and 10.90 mV) was within 1 mV of sign-off. The two pending
+placement (9.35 and 10.90 mV) came within about 1 mV of sign-off. On this
+build's global-route database, with ``full-r2``'s instance powers, the same
+estimate read only 6.09 and 6.87 mV, so a grid judged there reads low. The two pending
 rows of the drop failed as stale ("nothing fails under the pending row"),
 and were removed. ``full-r3_vss_drop.png`` and ``full-r3_vdd_drop.png`` are
 sign-off's drop maps (``scripts/ir_map.py``, red at 21 mV).
