@@ -14,9 +14,10 @@ ifeq ($(filter spef placement,$(VIEWS_PARASITICS)),)
   $(error VIEWS_PARASITICS is spef or placement, not '$(VIEWS_PARASITICS)')
 endif
 
+VIEW_TECHNOLOGY = setup_platform.sh macro_derate.tcl
 VIEW_FILES = $(VIEWS)/wcb.gds $(VIEWS)/wcb.lef $(VIEWS)/wcb.v $(VIEWS)/wcb_pg.v \
   $(VIEW_CORNERS:%=$(VIEWS)/wcb_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/wcb_%.spef) \
-  $(VIEW_MODES:%=$(VIEWS)/wcb_%.sdc)
+  $(VIEW_MODES:%=$(VIEWS)/wcb_%.sdc) $(VIEW_TECHNOLOGY:%=$(VIEWS)/technology/%)
 
 # Liberty of each corner, and the parasitics that go with it
 view_libs_slow    = SLOW_LIB_FILES
@@ -97,16 +98,27 @@ $(VIEW_MODES:%=$(VIEWS)/wcb_%.sdc): $(VIEWS)/wcb_%.sdc: $(VIEW_WORK)/source.sha 
 	VIEWS_OUTPUT=$@ PLATFORM_DIR=$(PLATFORM_COPY) \
 	  $(call view_session,scripts/views/mode_sdc.tcl)
 
+# TECHNOLOGY SET-UP
+# The script that makes the run-time copy of the installed kit without the
+# withdrawn fakeregfile_128x64, with the register-file derate that it puts
+# into that copy. Every view above was made against such a copy.
+$(VIEW_TECHNOLOGY:%=$(VIEWS)/technology/%): $(VIEWS)/technology/%: flow/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 # READ-BACK
 # The abstract and each corner's model read as a chip top would, and the same
-# figures from the block's own netlist and SPEF, one session each.
+# figures from the block's own netlist and SPEF, one session each. The kit is
+# the copy that the shipped set-up script makes, as a chip team would make it.
 VIEW_READBACK = $(VIEWS)/readback
 
 .PHONY: views-readback
 views-readback: $(VIEW_FILES) scripts/views/readback.tcl
 	@mkdir -p $(VIEW_READBACK)
+	bash $(VIEWS)/technology/setup_platform.sh $(VIEW_READBACK)/platform > $(VIEW_READBACK)/platform.log 2>&1 \
+	  || { tail -n 5 $(VIEW_READBACK)/platform.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do for mode in model block; do \
-	  READBACK_VIEWS=$(VIEWS) READBACK_PLATFORM=$(PLATFORM_COPY) READBACK_CORNER=$$corner READBACK_MODE=$$mode \
+	  READBACK_VIEWS=$(VIEWS) READBACK_PLATFORM=$(VIEW_READBACK)/platform READBACK_CORNER=$$corner READBACK_MODE=$$mode \
 	  READBACK_OUT=$(VIEW_READBACK)/$${mode}_$$corner.rpt \
 	    $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/views/readback.tcl \
 	    > $(VIEW_READBACK)/$${mode}_$$corner.log 2>&1 || { tail -n 5 $(VIEW_READBACK)/$${mode}_$$corner.log; exit 1; }; \
