@@ -108,18 +108,27 @@ $(VIEW_TECHNOLOGY:%=$(VIEWS)/technology/%): $(VIEWS)/technology/%: flow/%
 
 # READ-BACK
 # The abstract and each corner's model read as a chip top would, and the same
-# figures from the block's own netlist and SPEF, one session each. The kit is
+# figures from the block's own netlist and SPEF, one session each and six side
+# by side, at every port. Each corner's model must then agree with the block on
+# setup and hold (scripts/views/readback_compare.py). The kit is
 # the copy that the shipped set-up script makes, as a chip team would make it.
 VIEW_READBACK = $(VIEWS)/readback
 
 .PHONY: views-readback
-views-readback: $(VIEW_FILES) scripts/views/readback.tcl
+views-readback: $(VIEW_FILES) scripts/views/readback.tcl scripts/views/readback_compare.py
 	@mkdir -p $(VIEW_READBACK)
 	bash $(VIEWS)/technology/setup_platform.sh $(VIEW_READBACK)/platform > $(VIEW_READBACK)/platform.log 2>&1 \
 	  || { tail -n 5 $(VIEW_READBACK)/platform.log; exit 1; }
-	for corner in $(VIEW_CORNERS); do for mode in model block; do \
+	pids=; for corner in $(VIEW_CORNERS); do for mode in model block; do \
 	  READBACK_VIEWS=$(VIEWS) READBACK_PLATFORM=$(VIEW_READBACK)/platform READBACK_CORNER=$$corner READBACK_MODE=$$mode \
-	  READBACK_OUT=$(VIEW_READBACK)/$${mode}_$$corner.rpt \
+	  READBACK_OUT=$(VIEW_READBACK)/$${mode}_$$corner.rpt READBACK_PORTS=all \
 	    $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/views/readback.tcl \
-	    > $(VIEW_READBACK)/$${mode}_$$corner.log 2>&1 || { tail -n 5 $(VIEW_READBACK)/$${mode}_$$corner.log; exit 1; }; \
-	done; done
+	    > $(VIEW_READBACK)/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then tail -n 3 $(VIEW_READBACK)/*.log; exit 1; fi
+	status=0; rm -f $(VIEW_READBACK)/compare.txt; for corner in $(VIEW_CORNERS); do \
+	  echo "$$corner:" >> $(VIEW_READBACK)/compare.txt; \
+	  python3 scripts/views/readback_compare.py $(VIEW_READBACK)/model_$$corner.rpt $(VIEW_READBACK)/block_$$corner.rpt \
+	    >> $(VIEW_READBACK)/compare.txt || status=1; \
+	done; cat $(VIEW_READBACK)/compare.txt; exit $$status

@@ -20,9 +20,18 @@ if { [info exists ::env(READBACK_LOAD)] } {
 }
 set ports {ring_in_valid ring_in_data[0] ring_out_valid s_axi_awvalid s_axi_wdata[0] s_axi_bvalid
   m_axi_awvalid m_axi_wready apb_psel apb_prdata[0] scan_in[0] scan_out[0] scan_in[15]}
+# READBACK_PORTS names the ports, or is 'all' for every port but the clocks,
+# the resets and scan_en. With 'all', a port without any arc (a constant
+# output or an unread input) gets a row of dashes, so that the comparison
+# with the other side still sees it; a port named one by one must be timed.
+set all_ports 0
 if { [info exists ::env(READBACK_PORTS)] } {
   set ports $::env(READBACK_PORTS)
+  if { $ports == "all" } {
+    set all_ports 1
+  }
 }
+set untimed_ports {clk pclk rst_n presetn scan_en}
 array set kit_corner {slow SS typical TT fast FF}
 if { ![info exists kit_corner($corner)] } {
   puts "ERROR: READBACK_CORNER is slow, typical or fast, not '$corner'"
@@ -183,7 +192,19 @@ set_load $output_load [all_outputs]
 set_false_path -from [all_inputs] -to [all_outputs]
 
 # FIGURES
+if { $all_ports } {
+  set ports {}
+  foreach top_port [get_ports *] {
+    set name [get_full_name $top_port]
+    if { $name ni $untimed_ports } {
+      lappend ports $name
+    }
+  }
+  set ports [lsort -dictionary $ports]
+  puts "ports: [llength $ports]"
+}
 set rows {}
+set untimed 0
 foreach port $ports {
   if { $mode == "model" && [$cell find_liberty_port $port] == "NULL" } {
     puts "skip: $port is not a pin of wcb_$corner/wcb"
@@ -250,7 +271,10 @@ foreach port $ports {
       incr failures
     }
   }
-  if { !$found } {
+  if { !$found && $all_ports } {
+    lappend rows [list $port - - - - -]
+    incr untimed
+  } elseif { !$found } {
     puts "ERROR: $port has no timing arc to or from clk or pclk"
     incr failures
   }
@@ -259,6 +283,9 @@ foreach port $ports {
 # REPORT
 set stream [open $out w]
 puts $stream "# wcb $mode, corner $corner, output load $output_load fF, worst of rise and fall"
+if { $all_ports } {
+  puts $stream "# every port but [join $untimed_ports {, }]; $untimed without any arc, shown with dashes"
+}
 puts $stream [format "%-16s %-5s %9s %9s %14s %18s" port clock setup_ps hold_ps clk_to_out_ps clk_to_out_min_ps]
 foreach row $rows {
   puts $stream [format "%-16s %-5s %9s %9s %14s %18s" {*}$row]
