@@ -119,7 +119,7 @@ if { $mode == "model" } {
     }
   }
   set names [lsort [array names direction]]
-  set top_file $work/wcb_top.v
+  set top_file $work/wcb_top_$corner.v
   set stream [open $top_file w]
   puts $stream "module wcb_top ([join $names {, }]);"
   foreach name $names {
