@@ -288,6 +288,11 @@ the clock-stage trial database and of the constraints.
        copy of ``wcb_func.sdc`` without its ``source`` line
      - exit 1, "has no set_driving_cell line to leave out", and "sources
        wcb_common.sdc 0 times, expected once"
+   * - ``scripts/views/views_sdc.tcl``, output load
+     - a copy of ``wcb_common.sdc`` without ``set_load``, and a copy of
+       ``wcb_func.sdc`` with a ``set_load`` line of its own
+     - exit 1, "has no set_load line to leave out", and "has a set_load
+       line of its own"
    * - ``scripts/views/load.tcl``
      - a SPEF path that does not exist, an empty Liberty list
      - exit 1, "no parasitics file /nonexistent.spef", "VIEWS_LIBS names
@@ -355,3 +360,16 @@ to output at a few ports of each interface. It was run on the views of
   "ERROR: 1 figure(s) could not be read", exit 1;
 - the abstract with the macro renamed: "ERROR: .../wcb.lef has no macro
   wcb", exit 1.
+
+The read-back now takes every port (``READBACK_PORTS=all``), and
+``scripts/views/readback_compare.py`` compares each corner's model report
+with the block's. On the slow reports of the views of ``full-r4``, in a
+scratch folder, it failed on three bad copies:
+
+- the block report with the setup of ``ring_in_valid`` raised by 1 ps:
+  "ERROR: ring_in_valid: setup 71.6 ps in the model, 72.6 ps in the block",
+  exit 1;
+- the block report without its ``s_axi_bvalid`` line: "ERROR: s_axi_bvalid
+  against clk is only in the model report", exit 1;
+- the same with a line that is not a report row appended: "ERROR:
+  .../b2.rpt:1536: cannot read 'garbage line'", exit 1.
