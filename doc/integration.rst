@@ -9,6 +9,26 @@ southwest corner). Its supplies ``VDD`` and ``VSS`` are the M9 straps of its
 power mesh. Signals inside the block route on M2 to M7, with M1 for pin
 access, and M8 and M9 carry only power.
 
+Placement at the ring stops
+---------------------------
+
+The chip carries two instances of ``wcb``, one at each I/O ring stop, both
+from the same views. Each is placed unmirrored (R0), with its north edge
+facing its ring stop, the AXI ports on the east edge toward the fabric
+bridge, and the APB and scan ports on the west edge. The ring stop's pin
+order on the north edge (section Ports) holds only for R0. A mirrored
+instance (MY) would reverse that order from west to east and put the AXI
+pins on the west edge, and no view was built or read for it.
+
+The pins lie on the kit's routing tracks of the block: M5 pins every
+0.048 um in x from 0.012 um, M4 pins every 0.048 um in y from 0.012 um and
+M6 pins every 0.064 um in y from 0.016 um, all from the block's lower left
+corner (every one of the 1,591 pin shapes of the abstract, read from the
+file). An instance whose origin lies on a multiple of 0.048 um in x and of
+0.192 um in y therefore keeps every pin on a top that uses the kit's track
+set. The feed sites of each instance (section Supply interface) move with
+its origin, so the chip's bump array must meet those of both instances.
+
 Supply interface
 ----------------
 
@@ -42,14 +62,14 @@ ends. A chip grid with bumps at this pitch and these offsets meets it
 directly. A finer chip grid may feed more straps, which only lowers the
 block's drop.
 
-At the sustained workload the block draws 47.4 mW, or 67.8 mA on each rail
-(run ``full-r3``, each register-file macro taken as the specification's
+At the sustained workload the block draws 47.5 mW, or 67.8 mA on each rail
+(run ``release-1.0``, each register-file macro taken as the specification's
 1.5 mW). That is 5.6 mA a ``VDD`` site and 8.5 mA a ``VSS`` site on
 average. The macro row along the south edge draws 15 mW of it, so the
 sites nearest that row carry more than the average. The specification's 3% of static
 drop (21 mV on each rail) is the block's own, from these feed points to the
 cell pins, and sign-off reads 9.5 mV on ``VSS`` and 9.9 mV on ``VDD`` with
-these feed points (run ``full-r3``). The drop in the bumps, the package and
+these feed points (run ``release-1.0``). The drop in the bumps, the package and
 the chip's grid above the feed points is the chip's, and comes on top.
 
 Clock entry
@@ -74,7 +94,7 @@ and every crossing between them is synchronized inside the block, so the
 two clocks need no balance against each other. The timing models carry the
 block's clock tree path in every arc (see Timing models).
 
-The figures below are those of run ``full-r4`` for ``clk`` in ``func`` mode,
+The figures below are those of run ``release-1.0`` in ``func`` mode,
 read by the block's own clock check with the routed parasitics and the
 late derate. Insertion is the latest arrival at a register or macro clock
 pin, and the mean arrival is the one that the port delays count from. Skew
@@ -85,28 +105,64 @@ register within 47 ps (5% of the period) of the mean.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 10 22 17 17 17 17
 
-   * - corner
+   * - clock
+     - corner
      - insertion (ps)
      - mean arrival (ps)
      - skew (ps)
      - port register offset (ps)
-   * - SS, 0.63 V, 100 C
+   * - ``clk``
+     - SS, 0.63 V, 100 C
      - 278.7
      - 249.7
      - 55.3
      - 13.8
-   * - TT, 0.70 V, 25 C
+   * - ``clk``
+     - TT, 0.70 V, 25 C
      - 214.6
      - 193.8
      - 42.5
      - 10.5
-   * - FF, 0.77 V, 0 C
+   * - ``clk``
+     - FF, 0.77 V, 0 C
      - 180.1
      - 163.9
      - 35.7
      - 9.0
+   * - ``pclk``
+     - SS, 0.63 V, 100 C
+     - 108.0
+     - 101.7
+     - 10.2
+     - 1.7
+   * - ``pclk``
+     - TT, 0.70 V, 25 C
+     - 82.2
+     - 76.7
+     - 9.3
+     - 1.4
+   * - ``pclk``
+     - FF, 0.77 V, 0 C
+     - 68.6
+     - 63.4
+     - 9.1
+     - 1.4
+
+The constraints take the port delays from the clock pin of the register
+nearest the mean arrival that the sign-off tool's clock-arrival helper
+measures, without derates. Sign-off reads that mean as 233.3 ps at SS,
+181.3 ps at TT and 153.5 ps at FF for ``clk``, and 94.7, 71.6 and 59.3 ps
+for ``pclk`` (run ``release-1.0``). These are the arrivals that the chip's
+spine balances against its own registers. The table's means are the
+block's own check's, late-derated and taken over the registers' clock pins,
+and read 10 to 16 ps higher for ``clk``.
+
+``clk`` reaches 12,259 sinks (12,239 registers and the 20 clock pins of the
+ten macros) and ``pclk`` 317 registers. The earliest ``clk`` arrival is at
+a macro's write clock (``u_line_buffer.u_data_b0_l0.u_macro/wclk``), 223.5 ps
+at SS. The figures are the same in ``shift`` mode.
 
 Ports
 -----
@@ -409,10 +465,36 @@ changes.
      - constraints by mode
      - all
      - ``write_sdc``, one session a mode
+   * - ``technology/setup_platform.sh``
+     - technology set-up
+     - all
+     - copy of the project's ``flow/setup_platform.sh``
+   * - ``technology/macro_derate.tcl``
+     - register-file derate, sourced after every SDC read
+     - all
+     - copy of the project's ``flow/macro_derate.tcl``
 
 The corner figures are the nominal conditions of the kit's Liberty, as the
 models state them. Each model names its own library (``wcb_slow``,
 ``wcb_typical``, ``wcb_fast``) and the cell ``wcb``.
+
+Technology set-up
+~~~~~~~~~~~~~~~~~
+
+Every view was made against a run-time copy of the installed ASAP7 kit of
+OpenROAD-flow-scripts, and the chip team makes the same copy with the
+shipped script::
+
+    FLOW_HOME=<OpenROAD-flow-scripts>/flow bash technology/setup_platform.sh <destination>
+
+The script copies ``$FLOW_HOME/platforms/asap7`` to the destination, deletes
+every view of the withdrawn ``fakeregfile_128x64`` and every line of a list
+or configuration that names it, and stops with an error if the name is left
+anywhere in the copy. It then puts ``macro_derate.tcl`` into the copy as the
+platform's ``derate.tcl``, which OpenROAD-flow-scripts sources after every
+SDC read, so that the typical-only ``fakeregfile_64x64`` keeps its 10%
+derate in every stage. It must be kept beside ``setup_platform.sh``. The
+read-back below uses a copy made so.
 
 Abstract
 ~~~~~~~~
@@ -432,14 +514,17 @@ corner's Liberty loaded (LVT, RVT and SLVT, and the macro's typical view)
 and the SPEF read. With several corners in one session the fast model would
 take the slow corner's clock to output and hide hold misses at the top.
 
-The constraints are those of ``func`` mode without ``set_driving_cell``,
-because ``write_timing_model`` counts the ports' driving cell into every
-arc, the clock port's included. The build writes them to
-``build/views/work/wcb_views.sdc`` with ``scripts/views/views_sdc.tcl``,
-which copies ``constraints/wcb_func.sdc`` and the shared constraints into
-one file and drops that command. On the trial database the driving cell
-added 24 ps to the clock tree path of ``clk`` and to every clock to output
-at SS.
+The constraints are those of ``func`` mode without ``set_driving_cell``
+and ``set_load``, because ``write_timing_model`` starts every arc from the
+arrivals of the session that writes it. A driving cell on the ports counts
+into every arc, the clock port's included, and the output load counts into
+every clock to output table, which the top then adds again as its own load.
+On the database of run ``full-r4``, the SDC's 10 fF raised the clock to output
+tables of the SS model by 14.9 to 33.6 ps, and on an earlier trial database
+the driving cell added 24 ps to the clock tree path of ``clk``. The build
+writes the constraints to ``build/views/work/wcb_views.sdc`` with
+``scripts/views/views_sdc.tcl``, which copies ``constraints/wcb_func.sdc``
+and the shared constraints into one file and drops those two commands.
 
 A model holds, for each input, setup and hold against ``clk`` or ``pclk``
 as single values, for each output a clock to output table over the output
@@ -453,16 +538,25 @@ trial database, removing the uncertainty, the 5% derates or the macro's 10%
 derate from the SDC left the model file unchanged, so the top applies its
 own.
 
-The views were read back as a chip top would (``make views-readback``,
-``scripts/views/readback.tcl``): the abstract in a plain OpenROAD session
-(185.436 by 123.660 um, 1,591 signal pins, ``VDD`` and ``VSS``), and each
-corner's model linked under a generated top with propagated clocks, zero
-port delays and 10 fF on each output. The same figures were then taken
-from the block's own netlist and SPEF with the corner's cell libraries, in
-the same kind of session. The tables are from the views of run
-``full-r2``, the last routed database for which views were built.
+Read-back
+~~~~~~~~~
 
-.. list-table:: Inputs: setup and hold of the model against the clock at the block's ``clk`` or ``pclk`` pin (ps)
+``make views-readback`` reads the views as a chip top would, with the kit
+copy that the shipped set-up script makes. The abstract is read in a plain
+OpenROAD session: 185.436 by 123.660 um, 1,591 signal pins, ``VDD`` and
+``VSS``. Each corner's model is linked under a generated top, with
+propagated clocks, zero port delays against both clocks and 10 fF on each
+output. The same figures are then taken from the block's own netlist
+(``wcb.v``) and SPEF with the corner's cell libraries, in the same kind of
+session and without derates or uncertainty. Both sides are read at every
+port but ``clk``, ``pclk``, ``rst_n``, ``presetn`` and ``scan_en``, 1,586 in
+all. ``scripts/views/readback_compare.py`` then compares each corner's
+model with the block: it fails if a port is timed on one side only, or if
+setup or hold differ by more than 0.5 ps, and it reports the differences of
+clock to output. The figures below are from the views of run
+``release-1.0``.
+
+.. list-table:: Inputs: setup and hold against the clock at the block's ``clk`` or ``pclk`` pin, equal in model and block (ps)
    :header-rows: 1
    :widths: 24 10 17 17 16 16
 
@@ -474,54 +568,72 @@ the same kind of session. The tables are from the views of run
      - hold FF
    * - ``ring_in_valid``
      - ``clk``
-     - 92.9
-     - 126.8
-     - 16.6
-     - 89.6
+     - 71.6
+     - 146.6
+     - -0.8
+     - 106.9
    * - ``ring_in_data[0]``
      - ``clk``
-     - -71.3
-     - 104.9
-     - -76.7
-     - 99.1
+     - -70.7
+     - 104.1
+     - -75.9
+     - 98.2
+   * - ``ring_snp_valid``
+     - ``clk``
+     - 193.9
+     - 112.4
+     - 51.6
+     - 98.3
+   * - ``ring_out_ready``
+     - ``clk``
+     - 203.3
+     - 59.4
+     - 113.0
+     - 68.2
    * - ``s_axi_awvalid``
      - ``clk``
-     - -85.2
-     - 123.3
-     - -80.5
-     - 105.1
+     - -96.7
+     - 134.5
+     - -87.1
+     - 112.1
    * - ``s_axi_wdata[0]``
      - ``clk``
-     - -89.1
-     - 124.1
-     - -86.3
-     - 109.4
+     - -94.1
+     - 128.9
+     - -88.9
+     - 111.9
    * - ``m_axi_wready``
      - ``clk``
-     - 147.7
-     - 83.7
-     - 115.3
-     - 75.8
+     - 149.9
+     - 85.2
+     - 124.8
+     - 78.4
+   * - ``m_axi_bvalid``
+     - ``clk``
+     - -73.7
+     - 122.6
+     - -77.8
+     - 102.9
    * - ``apb_psel``
      - ``pclk``
-     - 288.6
-     - -52.0
-     - 135.1
-     - -7.7
+     - 283.7
+     - -50.2
+     - 130.1
+     - -5.4
    * - ``scan_in[0]``
      - ``clk``
-     - -98.0
-     - 130.4
-     - -87.2
-     - 109.5
+     - -48.7
+     - 88.6
+     - -65.5
+     - 89.0
    * - ``scan_in[15]``
      - ``pclk``
-     - 5.9
-     - 23.3
-     - -6.2
-     - 26.6
+     - 45.7
+     - -15.2
+     - 12.9
+     - 7.9
 
-.. list-table:: Outputs: clock to output at 10 fF, model and block, latest and earliest (ps)
+.. list-table:: Outputs: clock to output at 10 fF, latest / earliest (ps)
    :header-rows: 1
    :widths: 22 8 18 18 17 17
 
@@ -531,52 +643,123 @@ the same kind of session. The tables are from the views of run
      - block SS
      - model FF
      - block FF
+   * - ``ring_in_ready[0]``
+     - ``clk``
+     - 386.9 / 376.2
+     - 391.8 / 364.1
+     - 231.5 / 230.4
+     - 236.8 / 227.6
+   * - ``ring_snp_ready``
+     - ``clk``
+     - 407.2 / 398.6
+     - 407.8 / 377.3
+     - 249.6 / 248.4
+     - 250.1 / 236.2
    * - ``ring_out_valid``
      - ``clk``
-     - 419.6 / 407.1
-     - 393.8 / 365.3
-     - 250.9 / 248.6
-     - 239.1 / 227.1
+     - 395.3 / 388.7
+     - 398.8 / 370.0
+     - 239.3 / 238.0
+     - 242.0 / 230.2
+   * - ``s_axi_awready``
+     - ``clk``
+     - 404.2 / 403.5
+     - 407.0 / 388.9
+     - 243.6 / 242.3
+     - 245.8 / 235.1
    * - ``s_axi_bvalid``
      - ``clk``
-     - 426.7 / 405.9
-     - 401.2 / 368.5
-     - 252.5 / 249.4
-     - 241.0 / 230.0
+     - 400.9 / 389.5
+     - 409.0 / 376.3
+     - 240.0 / 238.3
+     - 249.2 / 236.9
    * - ``m_axi_awvalid``
      - ``clk``
-     - 396.2 / 381.5
-     - 370.6 / 344.4
-     - 237.2 / 234.4
-     - 225.5 / 214.9
+     - 381.5 / 372.1
+     - 383.7 / 356.0
+     - 231.9 / 230.3
+     - 233.6 / 222.4
+   * - ``m_axi_wvalid``
+     - ``clk``
+     - 399.6 / 385.1
+     - 407.3 / 375.0
+     - 243.9 / 242.2
+     - 254.6 / 243.4
+   * - ``apb_pready``
+     - ``pclk``
+     - 246.6 / 238.9
+     - 247.2 / 228.1
+     - 135.7 / 135.7
+     - 136.4 / 130.4
    * - ``apb_prdata[0]``
      - ``pclk``
-     - 241.8 / 231.0
-     - 215.5 / 200.1
-     - 133.5 / 131.8
-     - 121.3 / 116.0
+     - 222.1 / 216.7
+     - 223.9 / 208.7
+     - 124.9 / 124.2
+     - 126.5 / 120.9
    * - ``scan_out[0]``
      - ``clk``
-     - 375.9 / 375.7
-     - 361.4 / 348.2
-     - 230.0 / 229.8
-     - 222.8 / 215.9
+     - 371.0 / 370.4
+     - 371.8 / 360.6
+     - 225.3 / 224.5
+     - 226.1 / 219.5
+   * - ``scan_out[15]``
+     - ``pclk``
+     - 276.0 / 270.8
+     - 276.8 / 262.7
+     - 156.9 / 155.9
+     - 157.6 / 151.6
 
-Setup and hold of the models equal the block's own figures to 0.1 ps at
-every corner. Clock to output does not:
+Over all ports the comparison gives:
 
-- The latest clock to output of the models is 11 to 26 ps later than the
-  block's own (ring_out_valid 419.6 against 393.8 ps at SS). Part of it is
-  the output pin's capacitance in the model (4.4 fF on ``ring_out_valid``,
-  12.3 fF on ``s_axi_bvalid``), which the top adds to its own load, and
-  the rest lies in the tables themselves, about 15 ps above the block at
-  the first load point. We have not found why. The models are pessimistic
-  for setup at the top by that much.
-- A model has one clock to output table per edge, so its earliest clock to
-  output is 23 to 42 ps later than the block's earliest (407.1 against
-  365.3 ps at SS). The top's hold check on paths from these outputs is
-  therefore optimistic by that much, and the top must keep that margin on
-  them or time them flat.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - setup and hold, 791 inputs
+     - latest clock to output, model minus block, 743 outputs
+     - earliest clock to output, model minus block
+   * - SS
+     - equal to 0.0 ps
+     - -8.1 (``s_axi_bvalid``) to -0.4 ps
+     - +7.3 to +21.3 ps (``ring_snp_ready``)
+   * - TT
+     - equal to 0.0 ps
+     - -9.3 (``m_axi_wvalid``) to -0.4 ps
+     - +2.0 to +15.6 ps (``ring_snp_ready``)
+   * - FF
+     - equal to 0.0 ps
+     - -10.7 (``m_axi_wvalid``) to -0.4 ps
+     - -2.1 to +12.2 ps (``ring_snp_ready``)
+
+52 ports have no arc on either side: the 33 constant outputs and 19 unread
+inputs that the sign-off configuration allows, each with its reason (fixed
+fields of the AXI master's AW channel, ``s_axi_bresp[0]``, ``apb_prdata``
+bits with no register field, ``apb_paddr[1:0]``, ``apb_pwdata[31:16]`` and
+``s_axi_wlast``). The differences of clock to output have
+these reasons:
+
+- Latest clock to output: the model is up to 10.7 ps earlier than the
+  block. With no load at the pin the two agree exactly (``m_axi_wvalid``
+  374.1 ps on both sides at SS, and four other outputs read so). The model adds the top's load at the
+  output of the port buffer as a lumped capacitance and leaves out the
+  resistance of the wire between that buffer and the pin. Where the buffer
+  stands far from its pin, the block's delay grows more with the load:
+  ``m_axi_wvalid``'s port buffer drives 11.2 fF at no load, with 13.4 ps
+  of wire delay to the pin, and is 7.7 ps later in the block than in the model at SS and
+  10.7 ps at FF. A top's setup on paths from these outputs is therefore
+  optimistic by up to 11 ps at 10 fF, and by more at larger loads, so the
+  top keeps that margin on them or times them flat.
+- Earliest clock to output: the model is up to 21.3 ps later than the
+  block at SS and 12.2 ps at FF. A model has one table for each output
+  edge, filled from the latest arrival of that edge. The block's early
+  analysis takes the smaller slews at every pin: the clock reaches
+  ``ring_out_valid_reg`` 8 ps earlier (203.5 against 211.5 ps at SS), and
+  the opposite output edge is faster, so the earliest arrival is 370.0 ps
+  against the model's 388.7 ps. A top's hold check on paths from these
+  outputs is therefore optimistic by up to 12.2 ps at FF and 21.3 ps at
+  SS, and the top must keep that margin on them or time them flat.
 - With ideal clocks at the top, OpenSTA takes the model's clock tree path
   off every arc. The top must propagate its clocks to read the figures
   above.
@@ -613,8 +796,16 @@ Known limits
   does not change them.
 - The per-corner SPEF names carry one extraction, as described under
   Parasitics.
-- The views built and read back so far are those of run ``full-r2``. The
-  views of the signed-off database have not been built yet.
+- The models' latest clock to output is up to 10.7 ps early and their
+  earliest up to 21.3 ps late against the block's own timing, as given
+  under Read-back, so a top's setup and hold on paths from the outputs
+  need that margin.
+- Hold inside the block has 6.5 ps to spare at FF (a scan path), and the
+  worst slew is 5.6 ps under the limit. A top that times the block flat
+  with its own parasitics and derates may read both a few ps worse than
+  the block alone did.
+- There is a model of ``func`` mode only. The top times scan shift flat,
+  with ``wcb_shift.sdc``, or not at all.
 - The models have no arcs for ``scan_en``, ``rst_n`` and ``presetn``. The
   models are written in ``func`` mode with ``scan_en`` held low, and the
   resets are bounded only by ``set_max_delay`` to their synchronizers.
@@ -625,9 +816,15 @@ Known limits
   cycles in between. The interface specification does not cover this.
 - The specification gives no order between the two resets and no count of
   cycles from the release of a reset to the first ready.
-- Sign-off's DRC deck ran on 50 of the die's 247 windows of 10 um. The rest
-  of the die was not checked by the deck.
-- Only the read-back session above has read these views. No chip top has.
+- Sign-off's DRC deck ran on 50 of the die's 247 windows of about 10 um.
+  Fourteen more draws of the same check on the release layout passed and
+  covered 200 windows together (run ``release-1.0``). The other 47, 36 of
+  them in the four southern rows around the macro row, were not checked by
+  the deck.
+- Only the read-back sessions above have read these views. No chip top
+  has, the GDS has not been placed in a chip layout, and the abstract's
+  blockages and pins were compared with the block's database only by the
+  build's own pin-layer check.
 
 Trial builds
 ~~~~~~~~~~~~

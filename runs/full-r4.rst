@@ -42,7 +42,9 @@ Stages
      - 0 violations, 27.0 GB peak
    * - timing ECO
      - 1.6 min
-     - 2 cells to a faster flavour, setup -12.8 to +6.0 ps (flow's figure)
+     - 6 cells to a faster flavour and 2 scan input buffers to a slower
+       one, setup -12.8 to +6.0 ps (flow's figure); this row first read
+       "2 cells to a faster flavour", which the stage's log does not say
    * - fill, final report, GDS
      - 5.1 min
      -
@@ -72,7 +74,9 @@ Sign-off figures
    * - power at the workload
      - 47.46 mW, each macro at 1.5 mW
    * - slew
-     - worst 312.4 ps against 320 ps (``_063094_/A``)
+     - worst 312.4 ps at SS against 320 ps (``_063094_/A``); at FF the
+       same run read 314.4 ps (``_090364_/B``), which this row first left
+       out
    * - routing
      - 0 violations, 0 opens, 0 shorts, 436,638 um
    * - DRC
@@ -105,8 +109,8 @@ longer among the worst paths. In a session of our own on ``full-r3``'s
 database at FF in ``shift`` (sign-off's parasitics, without its derates)
 the worst scan input path had 19.5 ps (``u_ring_ingress.port_addr_q[33]_reg/SI``).
 
-Slew was 440 ps on one net in ``full-r3`` and is 312.4 ps at worst here,
-8 ps under the limit. ``full-r4_routing.png`` is the routed layout,
+Slew was 440 ps on one net in ``full-r3`` and is 314.4 ps at worst here
+(FF), 5.6 ps under the limit. ``full-r4_routing.png`` is the routed layout,
 ``full-r4_congestion.png`` the global router's congestion map, and
 ``full-r4_vss_drop.png`` and ``full-r4_vdd_drop.png`` sign-off's drop maps.
 

@@ -121,6 +121,18 @@ with extracted parasitics, over both modes and all corners.
      - 0
      - 0 in the router; deck passes on 50 of 247 windows
      - 61,837 counted, 9,585 um2
+   * - ``release-1.0``
+     - 1861ebd, 48 slots
+     - clean checkout of 00d759c: ``make signoff``, views, read-back and
+       ``signoff run --release``, SIGNOFF PASS; the same build as
+       ``full-r4``
+     - +6.0
+     - 0
+     - +6.5 at FF
+     - 0
+     - 0 in the router; deck passes on 50 of 247 windows (200 together with
+       fourteen more draws, all 0)
+     - 61,837 counted, 9,585 um2
 
 Power-grid trials, drop estimates on ``full-r2``'s placement and power
 (sign-off read 38.0 mV on ``VSS`` and 26.1 mV on ``VDD`` for that run):
@@ -180,13 +192,16 @@ Sign-off runs with ``--only`` on the RTL:
 
 Each run that decided something has a record of its own under its name
 (synth-s64, place-r2, place-r6, cts-trial1, cts-trial2, full-r1,
-cts-trial3, full-r2, bench-mutants, grid-trial1, full-r3, full-r4), and own-checks lists the
+cts-trial3, full-r2, bench-mutants, grid-trial1, full-r3, full-r4,
+release-1.0), and own-checks lists the
 bad inputs on which each own check was seen to fail. ``layout.png`` and
 ``place_congestion.png`` are from place-r6; ``full-r2_*.png`` are the final
 report's pictures of full-r2, scaled down with ImageMagick. ``signoff.csv``
-holds the figures that ``signoff run --record`` wrote for full-r4.
-``full-r4_routing.png`` and ``full-r4_congestion.png`` are the final
-database's pictures (``flow/save_layout.tcl``), scaled down with
+holds the figures that ``signoff run --record`` wrote for full-r4, which
+release-1.0's ``--record`` wrote again unchanged.
+``full-r4_routing.png``, ``full-r4_congestion.png``,
+``release-1.0_routing.png`` and ``release-1.0_congestion.png`` are the final
+databases' pictures (``flow/save_layout.tcl``), scaled down with
 ImageMagick.
 ``full-r3_*_drop.png`` and ``full-r4_*_drop.png`` are sign-off's drop
 maps of those runs and

@@ -373,3 +373,18 @@ scratch folder, it failed on three bad copies:
   against clk is only in the model report", exit 1;
 - the same with a line that is not a report row appended: "ERROR:
   .../b2.rpt:1536: cannot read 'garbage line'", exit 1.
+
+DRC window count
+----------------
+
+``scripts/drc_windows.py`` places each window GDS of sign-off's drc check on
+the die's 19 by 13 grid by the extent of its via layers, and counts the
+windows that several draws cover together. It is a review aid, not a check
+of the layout. On the windows of the sign-off draw of ``full-r4`` and of
+``--seed 1``, in a scratch folder, it failed on three bad inputs:
+
+- an empty folder: "ERROR: /tmp/drcbad has no window*.gds", exit 1;
+- a window GDS with the via layers V1 to V4 cleared: "ERROR:
+  /tmp/drcbad/window0.gds: no via shape to place the window by", exit 1;
+- a grid of 10 by 13 in place of 19 by 13: "ERROR: .../drc: 50 window files
+  fall in 47 windows, so the grid does not match the draw", exit 1.
