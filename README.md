@@ -33,7 +33,7 @@ Timing figures are sign-off's, with extracted parasitics, over both modes and al
 | starting utilization 54% | 53.87% | place-r6 |
 | signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 0 router violations; sign-off routing, DRC (50 of 247 windows; 200 with fourteen more draws) and LVS pass | release-1.0 |
 | die 1.5:1, fixed at RTL freeze | 185.436 x 123.660 um (22,931 um2), 1.4996:1; goal on `die_area_um2` met | release-1.0 |
-| about 48,000 cells (ceiling 96,000) | 58,601 synthesized at 48 slots; 61,837 in the final database | release-1.0 |
+| about 48,000 cells (ceiling 96,000) | 58,601 synthesized at 48 slots, 52,144 of them without buffers and ties (sign-off's size count); 61,837 in the final database | release-1.0 |
 | exactly ten `fakeregfile_64x64`, no `fakeregfile_128x64` | ten, none | release-1.0 |
 | merge and release throughput at least 34.1 GB/s | 34.13 and 34.13 GB/s | release-1.0 |
 | line close to first beat at most 5 cycles | 4 | release-1.0 |
