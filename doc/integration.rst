@@ -28,6 +28,10 @@ file). An instance whose origin lies on a multiple of 0.048 um in x and of
 0.192 um in y therefore keeps every pin on a top that uses the kit's track
 set. The feed sites of each instance (section Supply interface) move with
 its origin, so the chip's bump array must meet those of both instances.
+With one regular bump array, the two origins therefore differ by a multiple
+of 43.2 um in x, which is also a whole number of 0.048 um tracks, and by a
+multiple of 216 um in y, the smallest multiple of the 54 um site pitch that
+is also one of 0.192 um.
 
 Supply interface
 ----------------
@@ -38,8 +42,9 @@ the whole core. Each rail has a strap every 7.2 um, and the two rails
 alternate 3.6 um apart. The chip must feed each rail at the sites below,
 which the block's static drop was designed and signed off against. Each
 site is a pad about 14 um long and at least as wide as the strap, which
-contacts the strap at three 1.6 um squares 6 um apart. Coordinates are in
-um from the block's lower left corner.
+contacts the strap at three 1.6 um squares 6 um apart (the top ``VDD`` row
+is shorter, see below). Coordinates are in um from the block's lower left
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -57,14 +62,21 @@ um from the block's lower left corner.
 
 So each rail has a site every 43.2 um east to west and every 54 um south
 to north, and the ``VSS`` array lies 18 um east and 27 um north of the
-``VDD`` array. The top row of ``VDD`` is cut at 121.4 um, where the core
-ends. A chip grid with bumps at this pitch and these offsets meets it
-directly. A finer chip grid may feed more straps, which only lowers the
-block's drop.
+``VDD`` array. The ``VDD`` straps end at 121.509 um and the ``VSS``
+straps at 122.36 um, so the top ``VDD`` row has its third contact at
+121.4 um, 3.4 um above the second, and its pad must end at the strap's
+end. A chip grid with bumps at this pitch and these offsets meets the sites
+directly, with one exception: continued east, the ``VDD`` array puts a
+column at 182.126 um, past the last ``VDD`` strap (centre 174.926 um), where
+the abstract blocks M9 and there is nothing to contact. The chip leaves out
+those three ``VDD`` bumps over each instance. A finer chip grid may feed
+more straps, which only lowers the block's drop.
 
 At the sustained workload the block draws 47.5 mW, or 67.8 mA on each rail
-(run ``release-1.0``, each register-file macro taken as the specification's
-1.5 mW). That is 5.6 mA a ``VDD`` site and 8.5 mA a ``VSS`` site on
+(run ``release-1.0``, static analysis at TT as sign-off runs it, each
+register-file macro taken as the specification's 1.5 mW). Run
+``release-1.0`` is the release build: its ``make signoff`` and its
+``signoff run --release`` gave the same figures. That is 5.6 mA a ``VDD`` site and 8.5 mA a ``VSS`` site on
 average. The macro row along the south edge draws 15 mW of it, so the
 sites nearest that row carry more than the average. The specification's 3% of static
 drop (21 mV on each rail) is the block's own, from these feed points to the
@@ -78,8 +90,8 @@ Clock entry
 Both clocks enter on the west edge. ``clk`` enters alone at the southwest
 corner on M6. It is the lowest pin of the west edge, and its centre lies
 2.64 um above the south edge in the abstract, inside the 5 um corner that
-the layout check allows. ``pclk`` enters on M4 among the APB pins, with its
-centre about 38.3 um above the south edge. From south to north the west
+the layout check allows. ``pclk`` enters on M4 between the scan ports and
+``presetn``, with its centre about 38.3 um above the south edge. From south to north the west
 edge carries ``clk``, ``rst_n``, the scan ports, ``pclk``, ``presetn`` and
 the APB port.
 
@@ -266,7 +278,7 @@ Pins sit on routing tracks and are spread evenly along each edge between
      - 1
 
 The north edge follows the ring stop's order. The four groups run from west
-to east as in the table below, and bits of every bus run from bit 0 in the
+to east as in the table below, and bits of every bus run from its lowest bit in the
 west. Within the ingress, snoop and egress groups the signals follow the
 port tables of the Bali-WCB interface specification. The specification
 has no port table for the acknowledge pair, so its order comes from the
@@ -309,7 +321,11 @@ Resets and quiesce
 Both resets are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer in the block, and every flip-flop behind it is reset
 synchronously. The minimum lengths are counted in cycles of the reset's
-own clock, which must therefore run while the reset is held.
+own clock, which must therefore run while the reset is held. The 64 cycles
+of ``rst_n`` also cover the three ``pclk`` cycles in which the APB side sees
+``STATUS.CLK_RUN`` fall, so ``pclk`` must run at its 10 ns period while
+``rst_n`` is held, or ``rst_n`` must be held longer by as much as a slower
+``pclk`` needs.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +376,16 @@ Software drains the block before a reset of ``rst_n`` alone:
 1. Set ``CTRL.QUIESCE``.
 2. Wait until ``STATUS.IDLE`` reads 1.
 3. Hold ``rst_n`` low for at least 64 ``clk`` cycles.
+4. Wait until ``STATUS.CFG_PENDING`` reads 0, when the still-set
+   ``QUIESCE`` has reached the ``clk`` domain again.
+5. Clear ``CTRL.QUIESCE`` to reopen the ports.
+
+Between steps 3 and 4 the ``clk`` domain runs with the reset values of
+``QUIESCE`` (0) and ``IDLE_TIME`` (64) for a few cycles, so the ring
+ingress and the AXI slave can accept traffic then (see Known limits). The
+ring stop and the fabric bridge, which are reset with ``rst_n``, must
+therefore present no ring store and no AXI write until step 4 if the block
+is to stay closed until step 5.
 
 While ``QUIESCE`` is set, ``ring_in_ready`` is low for every core and no
 new AW is accepted on the AXI slave. Snoops are still accepted and
@@ -387,8 +413,8 @@ software writes them again as follows.
      - Every APB register keeps its value and is sent again to the ``clk``
        domain. ``STATUS.CFG_PENDING`` reads 0 once the values have arrived.
        The counters are cleared.
-     - Clear ``CTRL.QUIESCE``, which is still set from the drain, to reopen
-       the ports.
+     - Clear ``CTRL.QUIESCE``, which is still set from the drain, once
+       ``STATUS.CFG_PENDING`` reads 0 (steps 4 and 5 above).
    * - ``presetn`` alone
      - ``CTRL`` reads 0 and ``IDLE_TIME`` 64. The counters keep counting,
        because only ``rst_n`` clears them.
@@ -500,8 +526,9 @@ Abstract
 ~~~~~~~~
 
 The abstract blocks every layer from M1 to M9 over the extent that the
-block occupies on it, so the top routes nothing across the block and
-reaches the pins from the edge. The pin shapes lie inside the M4 to M6
+block occupies on it, from 0.913 um above the south edge to the north edge,
+so the top routes nothing across the block and reaches the pins from the
+edge. The strip below 0.913 um holds no shape of the block. The pin shapes lie inside the M4 to M6
 blockage at the edge, as OpenROAD writes them. The build compares the
 layers of every pin in the abstract with the database, and stops on a
 difference, on a signal pin off M4 to M6, or on a supply pin off M9.
@@ -531,7 +558,65 @@ as single values, for each output a clock to output table over the output
 load, and the minimum and maximum clock tree path of both clocks. The
 block's insertion delay is therefore in every arc, which is why hold on
 inputs such as ``ring_in_valid`` is large and positive. The top's tree must
-allow for the latency that the models give.
+allow for the latency that the models give, which is not derated and reads
+as follows (rise / fall, ps), with the clock pins' capacitance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 24 24 24
+
+   * - clock
+     - model
+     - minimum clock tree path
+     - maximum clock tree path
+     - pin capacitance (fF)
+   * - ``clk``
+     - ``wcb_slow``
+     - 186.9 / 201.4
+     - 244.3 / 263.5
+     - 8.91
+   * - ``clk``
+     - ``wcb_typical``
+     - 148.2 / 156.1
+     - 192.5 / 202.2
+     - 9.10
+   * - ``clk``
+     - ``wcb_fast``
+     - 126.9 / 131.6
+     - 163.8 / 169.6
+     - 9.40
+   * - ``pclk``
+     - ``wcb_slow``
+     - 72.5 / 79.7
+     - 85.6 / 92.6
+     - 5.47
+   * - ``pclk``
+     - ``wcb_typical``
+     - 56.9 / 59.5
+     - 68.1 / 70.9
+     - 5.56
+   * - ``pclk``
+     - ``wcb_fast``
+     - 48.1 / 48.8
+     - 58.5 / 59.6
+     - 5.71
+
+The port budgets count from the sign-off mean arrival under Clock entry
+(233.3 ps for ``clk`` at SS), which lies between the minimum and maximum
+paths. A chip tree that balances the block to the maximum path clocks the
+block's port registers 16 to 30 ps early against the chip's registers (SS
+30.2, TT 20.9, FF 16.1 ps for ``clk``). The chip's timing with the models
+shows that at the ports, but the spine should balance to the mean arrival.
+
+The models also carry a setup arc of ``rst_n`` against ``clk`` and of
+``presetn`` against ``pclk`` (-149.5 and -41.7 ps at SS, rising), from the
+paths to the first synchronizer stages, and no hold arc. They are not real
+constraints. Each reset is asynchronous, and the top bounds it as the
+block's constraints do (at most 700 ps from the ``rst_n`` pin and 3 ns from
+``presetn`` to the synchronizers, hold cut) or cuts it. ``scan_en`` has no
+arc. ``VDD`` and ``VSS`` appear in the models as plain inputs without arcs,
+and the models' area (11,876.9 um2) is not the block's outline, which the
+abstract gives.
 
 The models contain neither the block's uncertainty nor its derates. On the
 trial database, removing the uncertainty, the 5% derates or the macro's 10%
@@ -773,6 +858,11 @@ corner. The flow's final stage writes it with that rule set, and the views
 take it unchanged. The per-corner names are links to the same file, so the
 wire resistance and capacitance do not follow the corner.
 
+Read with ``wcb.v``, the SPEF leaves 347 drivers unannotated, and none of
+them has a load: the outputs of 318 dummy load cells of the clock tree, the
+19 unread inputs, and ten read-data bits of one register file
+(``u_release.u_order.u_macro``) that the design does not use.
+
 Constraints by mode
 ~~~~~~~~~~~~~~~~~~~
 
@@ -806,9 +896,20 @@ Known limits
   the block alone did.
 - There is a model of ``func`` mode only. The top times scan shift flat,
   with ``wcb_shift.sdc``, or not at all.
-- The models have no arcs for ``scan_en``, ``rst_n`` and ``presetn``. The
-  models are written in ``func`` mode with ``scan_en`` held low, and the
-  resets are bounded only by ``set_max_delay`` to their synchronizers.
+- The models have no arc for ``scan_en``, and their setup arcs for
+  ``rst_n`` and ``presetn`` are not the resets' real constraint (see Timing
+  models). The models are written in ``func`` mode with ``scan_en`` held
+  low, and the resets are bounded only by ``set_max_delay`` to their
+  synchronizers.
+- The models carry no input slew, output load or transition limit. The
+  block was closed with ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF
+  on every output, and the read-back compared the models at 10 fF only. A
+  top that drives the ports harder or loads them more was not checked. The
+  notes give no placement halo.
+- ``wcb.gds`` places ``fakeregfile_64x64`` ten times and holds no structure
+  of that name, because the kit has no layout of the register file. The
+  chip's stream merge, DRC and LVS see ten empty cells there, as the
+  block's sign-off did (it takes them as black boxes with their LEF pins).
 - After a drained reset of ``rst_n`` alone, the ``clk`` domain starts with
   the reset values of ``QUIESCE`` (0) and ``IDLE_TIME`` (64) until the APB
   values, still set, arrive again through the configuration handshake. The
@@ -824,7 +925,9 @@ Known limits
 - Only the read-back sessions above have read these views. No chip top
   has, the GDS has not been placed in a chip layout, and the abstract's
   blockages and pins were compared with the block's database only by the
-  build's own pin-layer check.
+  build's own pin-layer check. No router has reached the pins, which lie
+  inside the abstract's blockage of their own layer, as OpenROAD writes
+  them.
 
 Trial builds
 ~~~~~~~~~~~~

@@ -116,12 +116,12 @@ stage = "layout"
 reason = "scan flops are swapped in after synthesis and the 16 chains are stitched after global placement; functional mode holds the scan enable low"
 
 # POWER
-# Each rail has a bump every 43.2 um across and 54 um up, with the VSS array
-# offset by half a pitch both ways. A bump sits on one of its rail's M9
-# straps, and stands here as three points along that strap under its 16 um pad.
-# The straps end 2.2 um inside the die, so the top row's last point stands at
-# the strap's end, and the VDD column at 182.1 um lies past the last VDD strap
-# (160.5 um) and has no bump.
+# Each rail has a bump every 43.2 um across and 54 um up, and the VSS array
+# lies 18 um east and 27 um north of the VDD array. A bump sits on one of its
+# rail's M9 straps, and stands here as three points 6 um apart along that
+# strap under its pad. The VDD straps end at 121.5 um, so the top row's last
+# point stands at 121.4 um, and the VDD column at 182.1 um lies past the last
+# VDD strap (174.9 um) and has no bump.
 [power]
 workload = "test=workload"
 sources.VDD = [

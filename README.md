@@ -6,7 +6,7 @@ Bali-WCB is the posted-write ordering and merge buffer at an I/O ring stop of a 
 
 ## Release 1.0
 
-Release 1.0 is commit 00d759c. Its figures come from run `release-1.0` (`runs/release-1.0.rst`): a fresh clone of that commit with `build/` linked to an empty folder, then `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` (6,773 s), `make views`, `make views-readback` and `signoff run signoff/wcb.toml --release`. The release run gave **SIGNOFF PASS**: 29 checks passed with the release bars and nothing is pending. The build is the same as that of `full-r4` (equal netlist, equal sign-off figures, a GDS that differs only in its date records). Later commits change documents, run records and a review script for DRC windows (`scripts/drc_windows.py`), not the design, the flow or the views.
+Release 1.0 is commit 00d759c. Its figures come from run `release-1.0` (`runs/release-1.0.rst`): a fresh clone of that commit with `build/` linked to an empty folder, then `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` (6,773 s), `make views`, `make views-readback` and `signoff run signoff/wcb.toml --release`. The release run gave **SIGNOFF PASS**: 29 checks passed with the release bars and nothing is pending. The build is the same as that of `full-r4` (equal netlist, equal sign-off figures, a GDS that differs only in its date records). Later commits change documents, run records, a review script for DRC windows (`scripts/drc_windows.py`) and a comment of the sign-off configuration, not the design, the flow, the views or any limit.
 
 | exit criterion | result | run |
 |---|---|---|
