@@ -515,6 +515,6 @@ Pin order
 
 Ring ports lie on the north edge, from west to east: ring ingress, ring
 snoop, fence acknowledge, ring egress. Within each group the pins follow
-the port table above, and bits of a bus run from bit 0 in the west. AXI
+the port table above, and bits of a bus run from its lowest bit in the west. AXI
 ports lie on the east edge, the slave south of the master. APB, scan and
 ``rst_n`` lie on the west edge, and ``clk`` enters at the southwest corner.

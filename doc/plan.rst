@@ -771,7 +771,7 @@ layers has a pin every 0.275 um.
 The north edge follows the ring stop's order, west to east: ring ingress,
 ring snoop, fence acknowledge, ring egress. Within each group the pins
 follow the port tables of the interface specification, and bits of a bus
-run from bit 0 in the west. On the east edge the AXI slave lies south of the
+run from the lowest bit in the west. On the east edge the AXI slave lies south of the
 master, as the interface specification, section Pin order, fixes.
 
 Clock tree

@@ -217,6 +217,55 @@ west, east or north edge.
 These runs are a review of more windows, not sign-off, and the deck was not
 run on those 47.
 
+Review of the integration notes
+-------------------------------
+
+A review session read the integration notes against the views, the
+sign-off report and the clock check of this run, and the interface
+specification, without editing anything. It confirmed the die, the pins by
+edge, layer and track, the north order, the 60 feed points, power and
+drop, the 24 clock figures and every cell of the read-back tables. Its
+findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - severity
+     - finding
+     - now
+   * - high
+     - The drain procedure reopened the ports by clearing ``QUIESCE``,
+       while the notes' own known limit has them accept traffic for a few
+       cycles after ``rst_n`` rises.
+     - Steps 4 and 5 wait for ``STATUS.CFG_PENDING`` and say when the ring
+       stop and the bridge may present traffic. The specification gap
+       stays open.
+   * - medium
+     - The models do carry setup arcs for ``rst_n`` and ``presetn``.
+     - Described, with how a top bounds the resets.
+   * - medium
+     - The top ``VDD`` feed row does not fit three squares 6 um apart, and
+       a regular bump array adds a ``VDD`` column with no strap under it.
+     - Both stated in the supply interface.
+   * - medium
+     - The placement rules for two instances were not combined.
+     - Origins differ by multiples of 43.2 um and 216 um.
+   * - medium
+     - The models' clock tree paths and clock pin loads were not given.
+     - Table under Timing models, with the offset against the mean
+       arrival.
+   * - medium
+     - The GDS holds ten empty register-file cells; ``pclk`` must run
+       during ``rst_n``; no slew, load or halo limits.
+     - Stated under Known limits and Resets.
+   * - low
+     - 347 unannotated drivers in the read-back logs; the power corner;
+       wording of the pin order and of the abstract's blockage; a stale
+       power comment in the sign-off configuration.
+     - The drivers were listed (all without a load) and the rest
+       corrected.
+
 Pictures
 --------
 
