@@ -10,6 +10,19 @@ RESULTS = $(WORK_HOME)/results/asap7/wcb/base
 REPORTS = $(WORK_HOME)/reports/asap7/wcb/base
 STAMPS  = $(WORK_HOME)/stamps
 
+# Functional ECO 1, on 1.0's final database
+ECO1         = build/eco1
+ECO1_SRC     = $(ECO1)/src
+ECO1_WORK    = $(ECO1)/flow
+ECO1_RESULTS = $(ECO1_WORK)/results/asap7/wcb/base
+ECO1_REPORTS = $(ECO1_WORK)/reports/asap7/wcb/base
+ECO1_STAMPS  = $(ECO1_WORK)/stamps
+ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
+ECO1_RTL     = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO1_WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
 # The platform's config.mk assigns DONT_USE_CELLS itself, so the list goes on
 # make's command line. DFFHQx4 has no scan twin. SDF* and ICG* stay usable so
 # that repair can size the scan flops and the clock gates.
@@ -33,6 +46,7 @@ SHELL := bash
 include flow/eco.mk
 
 OWN_CHECKS = check-clock check-cells check-layout check-scan check-four-state
+ECO1_OWN_CHECKS = $(addprefix eco1-,$(OWN_CHECKS))
 
 .PHONY: all platform synth floorplan place cts grt route eco final check-floorplan check-macros \
   report-place report-stage layout-images final-images early ci bench model signoff $(OWN_CHECKS) clean-flow FORCE
@@ -225,11 +239,13 @@ $(MACRO_SIGNOFF_LIB): flow/macro_power_view.tcl $(PLATFORM_COPY)/config.mk
 early: $(RESULTS)/3_3_place_gp.odb $(MACRO_SIGNOFF_LIB)
 	signoff run signoff/wcb.toml --early $<
 
-ci: bench place check-floorplan early
+ci: bench bench-eco1 place check-floorplan early
 
 # OTHER TARGETS
+# Release 1.0's RTL and testbench are frozen, so mutants and coverage run on
+# the ECO's patched copy.
 bench: $(MACRO_SIGNOFF_LIB)
-	signoff run signoff/wcb.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/wcb.toml --only lock,design,bench
 
 model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur gcc; }
@@ -241,10 +257,12 @@ model:
 # target fails if any did.
 FINAL_DB = $(RESULTS)/6_final.odb
 
-signoff: $(RESULTS)/6_final.gds $(MACRO_SIGNOFF_LIB)
+signoff: $(RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.gds $(MACRO_SIGNOFF_LIB)
 	status=0; \
 	signoff run signoff/wcb.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/wcb_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO1_OWN_CHECKS) || status=1; \
 	exit $$status
 
 check-clock: $(RESULTS)/6_final.gds
@@ -267,5 +285,99 @@ check-scan: $(RESULTS)/6_final.gds
 
 check-four-state: $(RESULTS)/6_final.gds
 	scripts/four_state.sh $(RESULTS)/6_final.v
+
+# FUNCTIONAL ECO 1
+# Release 1.0's RTL, testbench and database stay as they are. The patches in
+# eco/eco1 go into a copy of the sources, which is synthesized on its own; the
+# changed registers' cones are carried into 1.0's routed database, placed and
+# routed incrementally, and finished like 1.0.
+# The section stands only in the top make, since the ECO's own synthesis runs
+# this Makefile again with the ECO's work home.
+ifeq ($(WORK_HOME),build/flow)
+
+.PHONY: eco1-src eco1-synth eco1-edit eco1 signoff-eco1 bench-eco1
+
+$(ECO1_STAMPS)/src.sha: FORCE
+	@mkdir -p $(ECO1_STAMPS)
+	$(call content_stamp,$(ECO1_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.sv),)
+
+eco1-src: $(ECO1_SRC)/rtl/wcb.sv
+
+$(ECO1_SRC)/rtl/wcb.sv: $(ECO1_STAMPS)/src.sha
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -a rtl tb model $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+
+# The patched RTL takes the same synthesis as 1.0, in a work home of its own.
+eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v
+
+$(ECO1_RESULTS)/1_2_yosys.v: $(ECO1_SRC)/rtl/wcb.sv FORCE
+	$(MAKE) --no-print-directory WORK_HOME=$(ECO1_WORK) VERILOG_FILES='$(ECO1_RTL)' $@
+
+# Netlist edit: the changed registers' cones from the new netlist, on 1.0's.
+eco1-edit: $(ECO1)/edit.tcl
+
+$(ECO1_STAMPS)/edit.sha: FORCE | $(ECO1_RESULTS)/1_2_yosys.v $(RESULTS)/6_final.gds
+	$(call content_stamp,$(ECO1_RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v scripts/eco/cone_patch.py,)
+
+$(ECO1)/edit.tcl: $(ECO1_STAMPS)/edit.sha
+	python3 scripts/eco/cone_patch.py --old $(RESULTS)/6_final.v --new $(ECO1_RESULTS)/1_2_yosys.v \
+	  --liberty $(PLATFORM_COPY)/lib/NLDM --tcl $@.new --report $(ECO1)/edit.txt
+	mv $@.new $@
+
+# Layout: the edit on 1.0's final database, placed with every other cell
+# held and routed incrementally, then finished like 1.0.
+$(ECO1_STAMPS)/layout.sha: FORCE | $(ECO1)/edit.tcl
+	$(call content_stamp,$(ECO1)/edit.tcl $(STAMPS)/final.sha flow/eco1_layout.tcl $(wildcard flow/eco1.mk) \
+	  flow/final.mk $(FINAL_HOOKS),$(ORFS_SETTINGS))
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_STAMPS)/layout.sha
+	rm -f $(ECO1_RESULTS)/6_*
+	ECO1_START_DB=$(RESULTS)/6_final.odb ECO1_START_SPEF=$(RESULTS)/6_final.spef \
+	ECO1_SDC=$(RESULTS)/6_final.sdc ECO1_EDIT_TCL=$(ECO1)/edit.tcl \
+	  $(ECO1_ORFS) run RUN_SCRIPT=flow/eco1_layout.tcl RUN_LOG_NAME_STEM=6_0_eco1
+	test -s $@
+
+eco1: $(ECO1_RESULTS)/6_final.gds
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
+	$(ECO1_ORFS) do-6_final.sdc do-6_report do-gds
+
+$(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.spef: | $(ECO1_RESULTS)/6_final.gds
+
+# Checks of the ECO
+bench-eco1: $(ECO1_SRC)/rtl/wcb.sv $(MACRO_SIGNOFF_LIB)
+	signoff run signoff/wcb_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/wcb_eco1_bench
+
+signoff-eco1: $(ECO1_RESULTS)/6_final.gds $(MACRO_SIGNOFF_LIB)
+	status=0; \
+	signoff run signoff/wcb_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO1_OWN_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: $(ECO1_OWN_CHECKS)
+
+eco1-check-clock: $(ECO1_RESULTS)/6_final.gds
+	CLOCK_CHECK_DB=$(ECO1_RESULTS)/6_final.odb CLOCK_CHECK_SPEF=$(ECO1_RESULTS)/6_final.spef \
+	CLOCK_CHECK_LIBS_SLOW="$(call orfs_value,SLOW_LIB_FILES)" \
+	CLOCK_CHECK_LIBS_FAST="$(call orfs_value,FAST_LIB_FILES)" \
+	CLOCK_CHECK_LIBS_TYPICAL="$(call orfs_value,TC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)" \
+	CLOCK_CHECK_DIR=$(ECO1_REPORTS)/clock_check \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_clock.tcl
+
+eco1-check-cells: $(ECO1_RESULTS)/6_final.gds
+	CELLS_CHECK_DB=$(ECO1_RESULTS)/6_final.odb CELLS_CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v \
+	  $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/check_cells.tcl
+
+eco1-check-layout: $(ECO1_RESULTS)/6_final.gds
+	LAYOUT_CHECK_DB=$(ECO1_RESULTS)/6_final.odb $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/check_layout.tcl
+
+eco1-check-scan: $(ECO1_RESULTS)/6_final.gds
+	SCAN_SHIFT_WORK=$(ECO1)/scan_shift scripts/scan_shift.sh $(ECO1_RESULTS)/6_final.v
+
+eco1-check-four-state: $(ECO1_RESULTS)/6_final.gds
+	FOUR_STATE_WORK=$(ECO1)/four_state scripts/four_state.sh --rtl $(ECO1_SRC) $(ECO1_RESULTS)/6_final.v
+endif
 
 include flow/views.mk

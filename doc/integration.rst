@@ -340,7 +340,8 @@ of ``rst_n`` also cover the three ``pclk`` cycles in which the APB side sees
      - Every buffered line, pending snoop, armed fence and outstanding
        write count is dropped, and the counters are cleared. The APB
        registers keep their values and are sent to the ``clk`` domain
-       again once ``STATUS.CLK_RUN`` rises.
+       again once ``STATUS.CLK_RUN`` rises. The ring ingress and the AXI
+       slave stay closed until they have arrived.
      - A transfer on a ``clk`` port can be presented in the first cycle
        after the reset ends, and it is accepted once its ready rises. APB
        accesses go on throughout.
@@ -348,7 +349,9 @@ of ``rst_n`` also cover the three ``pclk`` cycles in which the APB side sees
      - 4 ``pclk`` cycles
      - The APB registers return to their reset values (``QUIESCE`` off,
        ``IDLE_TIME`` 64), and these values are sent to the ``clk`` domain.
-       Traffic in the ``clk`` domain goes on throughout.
+       Traffic in the ``clk`` domain goes on throughout. The counters read
+       0, and then a value as old as the reset, until the second snapshot
+       after it (about 10 ``pclk`` cycles).
      - An APB access can be presented in the first cycle after the reset
        ends, and it completes once ``apb_pready`` rises.
    * - both
@@ -361,8 +364,10 @@ in reset, and until the first cycle after its synchronized reset ends, its
 ports accept no transfer. In the ``clk`` domain the ready outputs,
 ``m_axi_bready`` and the valid outputs are low, and a fence acknowledge or
 B response presented then is lost. In the ``pclk`` domain ``apb_pready``
-is low. The specification does not give the number of cycles from the
-release of a pin to the first rise of a ready. The full rules are in the
+is low. The ring ingress and the AXI slave stay closed longer, until the
+configuration has been carried across again: with ``QUIESCE`` clear,
+``ring_in_ready`` and ``s_axi_awready`` rise at most 4 ``pclk`` plus 8
+``clk`` cycles after the later reset ends. The full rules are in the
 Bali-WCB interface specification, section Resets.
 
 The specification takes the ring stop and the fabric bridge to be reset
@@ -375,17 +380,21 @@ Software drains the block before a reset of ``rst_n`` alone:
 
 1. Set ``CTRL.QUIESCE``.
 2. Wait until ``STATUS.IDLE`` reads 1.
-3. Hold ``rst_n`` low for at least 64 ``clk`` cycles.
-4. Wait until ``STATUS.CFG_PENDING`` reads 0, when the still-set
-   ``QUIESCE`` has reached the ``clk`` domain again.
-5. Clear ``CTRL.QUIESCE`` to reopen the ports.
+3. Hold ``rst_n`` low for at least 64 ``clk`` cycles, with ``pclk``
+   running.
+4. Clear ``CTRL.QUIESCE`` once traffic may resume.
 
-Between steps 3 and 4 the ``clk`` domain runs with the reset values of
-``QUIESCE`` (0) and ``IDLE_TIME`` (64) for a few cycles, so the ring
-ingress and the AXI slave can accept traffic then (see Known limits). The
-ring stop and the fabric bridge, which are reset with ``rst_n``, must
-therefore present no ring store and no AXI write until step 4 if the block
-is to stay closed until step 5.
+From release 1.1 the ring ingress and the AXI slave stay closed after
+step 3 until the ``clk`` domain has loaded the configuration again, and
+the still-set ``QUIESCE`` then keeps them closed until the clearing of
+step 4 arrives. The ring stop and the fabric bridge may present stores
+and AXI writes at any time after the reset. Snoops, fence acknowledges
+and B responses are handled from the first cycle after it. ``pclk`` must
+run from the start of ``rst_n`` until the configuration has arrived,
+because the APB side sends it once it sees ``STATUS.CLK_RUN`` rise.
+Release 1.0 opened both ports for a few cycles after the reset, with the
+``clk`` domain's reset value of ``QUIESCE``, and there the ring stop and
+the fabric bridge had to hold back until ``STATUS.CFG_PENDING`` read 0.
 
 While ``QUIESCE`` is set, ``ring_in_ready`` is low for every core and no
 new AW is accepted on the AXI slave. Snoops are still accepted and
@@ -413,8 +422,8 @@ software writes them again as follows.
      - Every APB register keeps its value and is sent again to the ``clk``
        domain. ``STATUS.CFG_PENDING`` reads 0 once the values have arrived.
        The counters are cleared.
-     - Clear ``CTRL.QUIESCE``, which is still set from the drain, once
-       ``STATUS.CFG_PENDING`` reads 0 (steps 4 and 5 above).
+     - Clear ``CTRL.QUIESCE``, which is still set from the drain, when
+       traffic may resume (step 4 above).
    * - ``presetn`` alone
      - ``CTRL`` reads 0 and ``IDLE_TIME`` 64. The counters keep counting,
        because only ``rst_n`` clears them.
@@ -910,13 +919,6 @@ Known limits
   of that name, because the kit has no layout of the register file. The
   chip's stream merge, DRC and LVS see ten empty cells there, as the
   block's sign-off did (it takes them as black boxes with their LEF pins).
-- After a drained reset of ``rst_n`` alone, the ``clk`` domain starts with
-  the reset values of ``QUIESCE`` (0) and ``IDLE_TIME`` (64) until the APB
-  values, still set, arrive again through the configuration handshake. The
-  ring ingress and the AXI slave can therefore accept traffic for a few
-  cycles in between. The interface specification does not cover this.
-- The specification gives no order between the two resets and no count of
-  cycles from the release of a reset to the first ready.
 - Sign-off's DRC deck ran on 50 of the die's 247 windows of about 10 um.
   Fourteen more draws of the same check on the release layout passed and
   covered 200 windows together (run ``release-1.0``). The other 47, 36 of

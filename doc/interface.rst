@@ -387,9 +387,12 @@ read-only register is ignored without an error.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``IDLE``: quiesce set and drained (it falls as soon as
-       ``QUIESCE`` is cleared). Bit 1 ``CFG_PENDING``: a
-       configuration transfer to the ``clk`` domain is in flight. Bit 2
+     - bit 0 ``IDLE``: quiesce set and drained, shown from a snapshot
+       requested after the last configuration word was acknowledged (it
+       falls as soon as ``QUIESCE`` is written). Bit 1 ``CFG_PENDING``: a
+       configuration transfer to the ``clk`` domain is waiting or in
+       flight, from the first read of ``CLK_RUN`` as 1 after a reset until
+       the word has arrived and its acknowledge has returned. Bit 2
        ``CLK_RUN``: the ``clk`` domain is out of reset.
    * - 0x010
      - ``STRAY_ACK``
@@ -430,7 +433,10 @@ of its own, because it must also be seen while the ``clk`` domain is in
 reset. ``CTRL.QUIESCE``, ``CTRL.FLUSH`` and ``IDLE_TIME``
 reach the ``clk`` domain through a toggle handshake. A write that changes
 them while a transfer is in flight is sent in the next transfer, and
-``CFG_PENDING`` stays high until the last value has arrived. The ``clk``
+``CFG_PENDING`` stays high until the last value has arrived and its
+acknowledge has returned. ``IDLE`` reads 0 while ``CFG_PENDING`` is high
+and for the next two snapshots, so a drain seen before the last write to
+``CTRL`` is never shown. The ``clk``
 domain loads the transferred word one cycle after the synchronized toggle
 first allows, so that every data bit has settled through its synchronizer.
 
@@ -441,7 +447,11 @@ Software drains the block before a reset of ``rst_n`` alone:
 
 1. set ``CTRL.QUIESCE``;
 2. wait until ``STATUS.IDLE`` reads 1;
-3. reset ``rst_n``.
+3. reset ``rst_n``;
+4. clear ``CTRL.QUIESCE`` once traffic may resume.
+
+The ports stay closed from step 3 until the clearing of step 4 has arrived
+(section Resets).
 
 While ``QUIESCE`` is set, ``ring_in_ready`` is low for every core, no new
 AW is accepted on the AXI slave, and snoops are still accepted and answered.
@@ -473,16 +483,24 @@ gated register bank is cleared whatever its start state.
        and the fabric bridge are reset with ``rst_n``, so a burst cut on
        the AXI master or a snoop without a response is the expected
        outcome. The APB registers keep their values and are sent to the
-       ``clk`` domain again once ``STATUS.CLK_RUN`` rises. A stray B
+       ``clk`` domain again once ``STATUS.CLK_RUN`` rises. The ring
+       ingress and the AXI slave stay closed until they have arrived. A stray B
        response or acknowledge after the reset is ignored and counted.
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
      - The APB registers return to their reset values (quiesce off, idle
        time 64), and these values are sent to the ``clk`` domain. Traffic
-       in the ``clk`` domain goes on throughout.
+       in the ``clk`` domain goes on throughout. The counters read 0 until
+       the first snapshot after the reset has loaded, and that snapshot
+       can be as old as the reset itself. Values at most 16 ``pclk``
+       cycles old are read from the second snapshot on, about 10 ``pclk``
+       cycles after the reset ends.
    * - both
      - the longer of the two
      - the block starts empty with reset values
+
+Lengths and ports in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The minimum length of ``rst_n`` covers the two synchronizer stages, one
 cycle for the synchronous reset of every pipeline and gated bank, and the
@@ -491,13 +509,79 @@ cycles), with margin. The minimum length of ``presetn`` covers its two
 synchronizer stages and the configuration handshake, which restarts.
 
 While a domain is in reset, and until the first cycle after its
-synchronized reset ends, none of its ports accepts a transfer:
+synchronized reset ends, none of its ports accepts a transfer (the ring
+ingress and the AXI slave stay closed longer, as below):
 ``ring_in_ready``, ``ring_snp_ready``, ``s_axi_awready`` and ``s_axi_wready``
 are low, ``m_axi_bready`` is low, and ``ring_out_valid``, ``m_axi_awvalid``,
 ``m_axi_wvalid``, ``s_axi_bvalid`` and ``ring_snp_rsp_valid`` are low. A
 fence acknowledge or a B response presented during reset is lost. For the
 APB port, ``apb_pready`` is low. The first transfer can be presented in the
 first cycle after a reset ends, and it is accepted once the ready rises.
+
+Ports after a reset
+~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` alone, and after both resets, the ring ingress and the AXI
+slave stay closed until the ``clk`` domain has loaded a configuration word
+after the reset: ``ring_in_ready`` is low for every core and
+``s_axi_awready`` is low. From then on both ports follow that word, and are
+closed while its ``QUIESCE`` is set, as in section Quiesce. A ``QUIESCE``
+that software left set before a drained reset therefore keeps both ports
+closed after it, until software clears it. Snoops, ``m_axi_bready``, fence
+acknowledges and B responses are handled from the first cycle after the
+reset, as above, because snoops must be answered within their bound while
+the block is quiesced. ``s_axi_wready`` stays low, since no AW has been
+accepted.
+
+The APB side sends the word once it sees ``STATUS.CLK_RUN`` rise after
+``rst_n``, and at once after ``presetn``. ``pclk`` must therefore run from
+the start of ``rst_n`` until the word has arrived. With ``QUIESCE`` clear
+and no APB write in between, ``ring_in_ready`` and ``s_axi_awready`` rise at
+most 4 ``pclk`` cycles plus 8 ``clk`` cycles after the later of the two
+resets ends (its pin rises). Each of the four crossings on the way costs up
+to one period of the clock that captures it. A write to ``CTRL`` or ``IDLE_TIME`` in that
+time can add one more transfer (3 ``pclk`` plus 5 ``clk`` cycles), and the
+ports then follow each word as it arrives.
+
+The status bits read as follows from the start of ``rst_n`` until the word
+has arrived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bit
+     - value
+   * - ``CLK_RUN``
+     - 0 from at most 3 ``pclk`` cycles after ``rst_n`` falls, 1 from at
+       most 3 ``pclk`` cycles after the ``clk`` domain leaves reset
+   * - ``CFG_PENDING``
+     - 1 from the first read of ``CLK_RUN`` as 1 until the word has arrived
+       and its acknowledge has returned, then 0
+   * - ``IDLE``
+     - may still show the drained state from before the reset until the
+       next snapshot (at most 16 ``pclk`` cycles), then 0, since the ``clk``
+       domain reports nothing drained until ``QUIESCE`` has arrived. With
+       ``QUIESCE`` set it reads 1 again at most 16 ``pclk`` cycles after
+       the word has arrived, because the block is empty.
+
+A ``presetn`` that lands in this time returns the APB registers to their
+reset values, with ``QUIESCE`` clear, and the word then sent carries them,
+so the ports open at most 4 ``pclk`` plus 8 ``clk`` cycles after
+``presetn`` ends. The restart of the handshake can deliver the last word
+sent before ``presetn`` first, with its ``QUIESCE`` and ``IDLE_TIME`` but
+never a flush, and the ports follow it until the new word arrives. This
+replay can happen after any ``presetn``.
+
+A ``rst_n`` too short for the APB side to see ``CLK_RUN`` fall sends no
+word, and the ports then stay closed until the next write to ``CTRL`` or
+``IDLE_TIME``, with nothing in ``STATUS`` to show it. Software that cannot
+guarantee the minimum length of ``rst_n`` should write ``CTRL`` once after
+it.
+
+Release 1.0 opened both ports in the first cycle after ``rst_n`` ended,
+with the ``clk`` domain's reset value of ``QUIESCE`` (clear), until the
+word arrived.
 
 Scan
 ----

@@ -42,7 +42,7 @@ def main():
     ap.add_argument("--db", required=True)
     ap.add_argument("--power", required=True)
     ap.add_argument("--out", required=True)
-    ap.add_argument("--config", default="signoff/wcb.toml")
+    ap.add_argument("--config", default="signoff/wcb.common.toml")
     ap.add_argument("--grid", default="")
     ap.add_argument("--split", action="store_true")
     ap.add_argument("--nets", default="VSS,VDD")
