@@ -569,13 +569,13 @@ def main():
         tcl.append("odb::dbInst_destroy $dead")
 
     # CHECK
-    # The patched database netlist, rebuilt here, must give every sink of the
-    # new netlist on a second set of random vectors.
+    # The emitted edit is replayed on a copy of the database netlist, which
+    # must then give every sink of the new netlist on a second set of random
+    # vectors.
+    original = {name: [master, dict(pins)] for name, (master, pins) in old.netlist.insts.items()}
     patched = old.netlist
-    reference_of = {}
-    for key, value in mapped.items():
-        reference_of[key] = value
-    # Rebuild the patched netlist from the Tcl references.
+    patched.insts = {name: [master, dict(pins)] for name, (master, pins) in original.items()}
+
     def resolve(reference):
         match = re.match(r"^\$net\((.+)\)$", reference)
         if match:
@@ -587,10 +587,9 @@ def main():
         if not match:
             return None
         name = match.group(1).replace("\\[", "[").replace("\\]", "]")
-        return old.netlist.insts[name][1][match.group(2)]
+        return original[name][1][match.group(2)]
 
-    for name in dead:
-        del patched.insts[name]
+    current = None
     for line in tcl:
         match = re.match(r"^set cell\((\S+)\) \[odb::dbInst_create \$block \[\$db findMaster (\S+)\] \{?([^}\]]+)\}?\]$", line)
         if match:
@@ -599,12 +598,17 @@ def main():
         match = re.match(r"^\[\$cell\((\S+)\) findITerm (\S+)\] connect (.+)$", line)
         if match and match.group(2) not in ("CLK", "SE", "SI"):
             patched.insts[match.group(1)][1][match.group(2)] = resolve(match.group(3))
-    for name, pin, _ in rewired:
-        key = (name, pin)
-        patched.insts[name][1][pin] = resolve(carry(new_sinks[key]))
-    for name, neighbour in scan_inserts:
-        patched.insts[name][1]["SI"] = old.netlist.insts[neighbour][1]["SI"]
-        patched.insts[neighbour][1]["SI"] = register_nets[name]
+            continue
+        match = re.match(r"^set (pin|dead) \[+eco_inst \{(.+?)\}\](?: findITerm (\S+)\])?$", line)
+        if match:
+            current = (match.group(2).replace("\\[", "[").replace("\\]", "]"), match.group(3))
+            continue
+        match = re.match(r"^\$pin connect (.+)$", line)
+        if match:
+            patched.insts[current[0]][1][current[1]] = resolve(match.group(1))
+            continue
+        if line == "odb::dbInst_destroy $dead":
+            del patched.insts[current[0]]
     checked = Model(patched, functions, sequential)
     checked_values = checked.evaluate(2)
     new_values_2 = new.evaluate(2)
