@@ -557,7 +557,8 @@ has arrived.
        most 3 ``pclk`` cycles after the ``clk`` domain leaves reset
    * - ``CFG_PENDING``
      - 1 from the first read of ``CLK_RUN`` as 1 until the word has arrived
-       and its acknowledge has returned, then 0
+       and its acknowledge has returned, then 0, at most 3 ``pclk`` cycles
+       after the ports follow the word
    * - ``IDLE``
      - may still show the drained state from before the reset until the
        next snapshot (at most 16 ``pclk`` cycles), then 0, since the ``clk``
@@ -571,7 +572,9 @@ so the ports open at most 4 ``pclk`` plus 8 ``clk`` cycles after
 ``presetn`` ends. The restart of the handshake can deliver the last word
 sent before ``presetn`` first, with its ``QUIESCE`` and ``IDLE_TIME`` but
 never a flush, and the ports follow it until the new word arrives. This
-replay can happen after any ``presetn``.
+replay can happen after any ``presetn``, also when ``presetn`` ends after
+``rst_n``, so that the ports can open on the replayed word before
+``presetn`` has ended.
 
 A ``rst_n`` too short for the APB side to see ``CLK_RUN`` fall sends no
 word, and the ports then stay closed until the next write to ``CTRL`` or
