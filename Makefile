@@ -239,7 +239,10 @@ $(MACRO_SIGNOFF_LIB): flow/macro_power_view.tcl $(PLATFORM_COPY)/config.mk
 early: $(RESULTS)/3_3_place_gp.odb $(MACRO_SIGNOFF_LIB)
 	signoff run signoff/wcb.toml --early $<
 
-ci: bench bench-eco1 place check-floorplan early
+# The two bench runs go side by side.
+ci:
+	$(MAKE) --no-print-directory -j 2 -O bench bench-eco1
+	$(MAKE) --no-print-directory place check-floorplan early
 
 # OTHER TARGETS
 # Release 1.0's RTL and testbench are frozen, so mutants and coverage run on
@@ -257,12 +260,27 @@ model:
 # target fails if any did.
 FINAL_DB = $(RESULTS)/6_final.odb
 
+# Release 1.0 and the ECO are judged side by side, each on half the cores.
+# SIGNOFF_RECORD names the configurations whose figures go to
+# runs/signoff.csv; both write that file, so two that record run in turn.
+SIGNOFF_CORES  = $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 )))
+SIGNOFF_RECORD ?=
+signoff_command = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+  $(if $(filter $(1),$(SIGNOFF_RECORD)),--record) > build/signoff_$(1).log 2>&1
+
 signoff: $(RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.gds $(MACRO_SIGNOFF_LIB)
 	status=0; \
-	signoff run signoff/wcb.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	signoff run signoff/wcb_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(ECO1_OWN_CHECKS) || status=1; \
+	if [[ "$(words $(SIGNOFF_RECORD))" == 2 ]]; then \
+	  $(call signoff_command,wcb) || status=1; \
+	  $(call signoff_command,wcb_eco1) || status=1; \
+	else \
+	  $(call signoff_command,wcb) & first=$$!; \
+	  $(call signoff_command,wcb_eco1) & second=$$!; \
+	  wait $$first || status=1; \
+	  wait $$second || status=1; \
+	fi; \
+	cat build/signoff_wcb.log build/signoff_wcb_eco1.log; \
+	$(MAKE) --no-print-directory -k -j 4 -O $(OWN_CHECKS) $(ECO1_OWN_CHECKS) || status=1; \
 	exit $$status
 
 check-clock: $(RESULTS)/6_final.gds
@@ -295,7 +313,7 @@ check-four-state: $(RESULTS)/6_final.gds
 # this Makefile again with the ECO's work home.
 ifeq ($(WORK_HOME),build/flow)
 
-.PHONY: eco1-src eco1-synth eco1-edit eco1 signoff-eco1 bench-eco1
+.PHONY: eco1-src eco1-synth eco1-edit eco1 eco1-images signoff-eco1 bench-eco1
 
 $(ECO1_STAMPS)/src.sha: FORCE
 	@mkdir -p $(ECO1_STAMPS)
@@ -346,6 +364,11 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
 
 $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.spef: | $(ECO1_RESULTS)/6_final.gds
 
+eco1-images: $(ECO1_RESULTS)/6_final.gds
+	LAYOUT_DB=$(ECO1_RESULTS)/6_final.odb LAYOUT_PREFIX=$(ECO1_WORK)/wcb_eco1 \
+	ECO1_CELLS=$(ECO1_REPORTS)/6_0_eco1_cells.txt QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco1_image.tcl
+
 # Checks of the ECO
 bench-eco1: $(ECO1_SRC)/rtl/wcb.sv $(MACRO_SIGNOFF_LIB)
 	signoff run signoff/wcb_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/wcb_eco1_bench
@@ -379,5 +402,9 @@ eco1-check-scan: $(ECO1_RESULTS)/6_final.gds
 eco1-check-four-state: $(ECO1_RESULTS)/6_final.gds
 	FOUR_STATE_WORK=$(ECO1)/four_state scripts/four_state.sh --rtl $(ECO1_SRC) $(ECO1_RESULTS)/6_final.v
 endif
+
+# Hand-off views are made from the ECO's database, release 1.1. Release
+# 1.0's come from VIEWS_DB=build/flow/results/asap7/wcb/base/6_final.odb.
+VIEWS_DB ?= $(ECO1_RESULTS)/6_final.odb
 
 include flow/views.mk

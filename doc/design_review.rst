@@ -290,6 +290,98 @@ enclosure, the strap widths against the width tables, the straps in each
 macro channel, routing through a 10 um channel at about 75% of its
 vertical tracks, and the north edge's M5 pins between the straps.
 
+Reset-window review
+-------------------
+
+Release 1.1 changes the reset outcome of the ring ingress and the AXI
+slave. A fourth review read only the requirements, the interface
+specification's sections APB registers, Quiesce and Resets, and the
+proposed change with its RTL. It worked each case by hand and then in a
+small standalone simulation of the register module with a model of the
+ports, without metastability. It did not read the ingress, merge, snoop or
+AXI units, the scan stitching or the crossing constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RW-0
+     - Release 1.0: after a drained reset of ``rst_n`` alone the ``clk``
+       domain runs with the reset value of ``QUIESCE`` (clear) until the
+       configuration arrives, so ``ring_in_ready`` and ``s_axi_awready``
+       rise for a few cycles while software still holds ``QUIESCE`` set.
+     - high
+     - ``cfg_ports_closed``, reset closed and loaded with each word's
+       ``QUIESCE``, gates the two readies in place of ``cfg_quiesce``.
+     - ``+test=resets`` (window after ``rst_n`` with and without quiesce,
+       after both resets, ``presetn`` in each cycle of the transfer); fails
+       on release 1.0's RTL and netlist
+   * - RW-1
+     - ``QUIESCE`` is cleared and set again within one snapshot period, or
+       set right after ``presetn`` alone. ``STATUS.IDLE`` is
+       ``snap_idle && QUIESCE`` and the snapshot still shows the first
+       drain, so it reads 1 with 25 to 30 stores buffered.
+     - high
+     - ``IDLE`` reads 0 while ``CFG_PENDING`` is high and until the second
+       snapshot after the last word was acknowledged (``idle_armed``,
+       ``idle_fresh``).
+     - ``+test=resets`` (``QUIESCE`` cleared and set again 0 to 3 ``pclk``
+       cycles apart, and set right after ``presetn`` alone, with lines held
+       at both egress ports and ``STATUS`` read at every APB access)
+   * - RW-2
+     - After ``presetn`` alone the first read of a counter returns 0 and
+       the next ones a value as old as the reset pulse, against "at most
+       16 ``pclk`` cycles old".
+     - high
+     - Not changed in the RTL: holding ``apb_pready`` low until a fresh
+       snapshot would hang the APB port while ``clk`` is stopped, and
+       ``CLK_RUN`` must be readable then. The specification now states
+       what the reads return after ``presetn``.
+     - specification, section Resets; no test
+   * - RW-3
+     - ``presetn`` alone restarts the request toggle, the ``clk`` domain
+       loads the held word again, and a ``FLUSH`` in it starts a second
+       flush that software never asked for.
+     - medium
+     - The held word's ``FLUSH`` bit is cleared while ``presetn`` holds the
+       APB side in reset, on the edge on which the toggle restarts.
+     - ``+test=resets`` (``FLUSH`` written while four cores merge, then
+       ``presetn`` alone 0 to 3.5 ``pclk`` cycles later: no line leaves
+       twice)
+   * - RW-4
+     - ``presetn`` clears ``clk_run_seen``, so a running ``clk`` domain
+       looks like a new ``CLK_RUN`` rise and a second, identical word keeps
+       ``CFG_PENDING`` high about 3 ``pclk`` cycles after the first word
+       was acknowledged.
+     - medium
+     - ``clk_run_seen`` follows ``CLK_RUN`` during ``presetn``.
+     - ``+test=resets`` (``CFG_PENDING`` after both resets falls once, at
+       most 3 ``pclk`` cycles after the ports follow the word)
+   * - RW-5
+     - A ``rst_n`` shorter than a ``pclk`` period sets
+       ``cfg_ports_closed``, but the APB side never sees ``CLK_RUN`` fall
+       and sends no word. The ports stay closed and ``STATUS`` reads like
+       an idle block.
+     - low
+     - None in the RTL: the pulse is below the specified minimum length.
+       The specification states the outcome and tells software to write
+       ``CTRL`` once after a ``rst_n`` whose length it cannot guarantee.
+     - specification, section Resets; no test
+
+The review also found these sound: the bound of 4 ``pclk`` plus 8 ``clk``
+cycles from the later reset to the first ready (3 ``pclk`` plus 5 ``clk``
+with ``presetn`` last), the ports never open before a word has loaded in
+240 resets around a transfer, ``presetn`` swept over the window in 0.5 ns
+steps, and power-up with unknown values in four-state simulation. It did
+not check the snoop, fence acknowledge and B response logic, which the
+change does not touch; the testbench presents each in the first cycle
+after the reset.
+
 Coverage status
 ---------------
 
@@ -383,3 +475,28 @@ run passed on the current RTL in the sign-off's bench check (run
    * - PG-5
      - sign-off DRC
      - passes (run ``full-r3``, 50 of 247 windows)
+   * - RW-0
+     - ``+test=resets``
+     - passes on the ECO's RTL in the sign-off's bench check; fails on
+       release 1.0's RTL and final netlist with 268 mismatches (run
+       ``eco1``)
+   * - RW-1
+     - ``+test=resets``
+     - passes on the ECO's RTL; with the fix taken out of a copy of the RTL
+       it fails (``IDLE`` read 1 with 31 stores buffered). The subcase that
+       sets ``QUIESCE`` right after ``rst_n`` did not catch that copy, the
+       clear-and-set and ``presetn`` subcases did
+   * - RW-2
+     - specification
+     - no test
+   * - RW-3
+     - ``+test=resets``
+     - passes on the ECO's RTL; a copy without the fix fails (16 lines left
+       twice). A flush lost to ``presetn`` is not checked
+   * - RW-4
+     - ``+test=resets``
+     - passes on the ECO's RTL; a copy without the fix fails in 4 of the 6
+       phases, since ``STATUS`` is read every 3 ``pclk`` cycles
+   * - RW-5
+     - specification
+     - no test
