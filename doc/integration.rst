@@ -450,10 +450,15 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the routed
-database of the flow's final stage (``6_final.odb``) and from the GDS and
-SPEF that the same stage writes beside it. A missing database sends make to
-that stage first. Every view is made again when the database's content
-changes.
+database of the ECO's final stage (``build/eco1/.../6_final.odb``, release
+1.1) and from the GDS and SPEF that the same stage writes beside it, and
+``VIEWS_DB`` set to release 1.0's ``6_final.odb`` gives release 1.0's. A
+missing database sends make to that stage first. Every view is made again
+when the database's content changes. The ECO keeps every port, pin shape,
+pin order and the outline of release 1.0 (sign-off's frozen check), so the
+abstract and the pin tables below hold for both releases. The figures in
+this section are release 1.0's; release 1.1's views have not been built
+yet, because its database has not passed sign-off.
 
 .. list-table::
    :header-rows: 1

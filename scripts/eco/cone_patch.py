@@ -385,9 +385,18 @@ def main():
         ones = bin(value).count("1")
         if RARE * WIDTH <= ones <= (1 - RARE) * WIDTH:
             source = old.driver.get(net)
-            if source and source[0] != "port" and old.netlist.insts[source[0]][0].startswith(("ICG", "fakeregfile")):
+            if not source or source[0] == "port":
+                continue
+            if old.netlist.insts[source[0]][0].startswith(("ICG", "fakeregfile")):
                 continue
             reusable.setdefault(value, net)
+
+    # Every input port of the database drives one input buffer, and logic
+    # takes the port from that buffer's output.
+    port_buffers = {}
+    for name, (master, pins) in old.netlist.insts.items():
+        if master.startswith("BUF") and old.driver.get(pins.get("A"), ("",))[0] == "port":
+            port_buffers.setdefault(pins["A"], name)
 
     # CONE COPY
     tcl = []
@@ -428,7 +437,9 @@ def main():
         if source is None:
             fail(f"new netlist net {net} has no driver")
         if source[0] == "port":
-            mapped[net] = old_net_ref(net)
+            if net not in port_buffers:
+                fail(f"input port {net} has no input buffer in the database")
+            mapped[net] = f"[[[eco_inst {{{odb_name(port_buffers[net])}}}] findITerm Y] getNet]"
             return mapped[net]
         master = new.netlist.insts[source[0]][0]
         if master not in functions:

@@ -4,9 +4,19 @@ Bali-WCB is the posted-write ordering and merge buffer at an I/O ring stop of a 
 
 ![Routed design, run release-1.0](runs/release-1.0_routing.png)
 
+## Release 1.1, not signed off yet
+
+Release 1.1 changes one reset outcome as a functional ECO on release 1.0's routed database: after a reset of `rst_n`, alone or with `presetn`, the ring ingress (`ring_in_ready`) and the AXI slave (`s_axi_awready`) stay closed until the configuration word sent after that reset has arrived, and then follow its `QUIESCE`. With `QUIESCE` clear they open at most 4 `pclk` plus 8 `clk` cycles after the later reset ends. Release 1.0 opened them for a few cycles with the `clk` domain's reset value of `QUIESCE`. `STATUS.IDLE` no longer reads 1 from a snapshot older than the last configuration word, a replayed word after `presetn` carries no `FLUSH`, and `presetn` alone sends one word, not two. The interface specification (section Resets), the design review (section Reset-window review) and the integration notes (section Resets and quiesce) give the new outcome and the drain procedure.
+
+- `eco/eco1/rtl.patch` and `eco/eco1/bench.patch` change a copy of the RTL, testbench and model in `build/eco1/src`; release 1.0's files stay as they are, and `make` still rebuilds its database with the same figures.
+- The extended `+test=resets` fails on release 1.0's RTL and final netlist (268 mismatches) and passes on the ECO's RTL and netlist (`runs/eco1.rst`).
+- `make eco1` synthesizes the patched copy, carries the 21 changed register inputs' cones and three new registers into release 1.0's final database (`scripts/eco/cone_patch.py`: 74 cells added, 50 removed), places the new cells with every other cell held, routes incrementally (`flow/eco1_layout.tcl`), fills, extracts and writes the GDS. `signoff/wcb_eco1.toml` judges it with the same locked limits, a `[frozen]` table against release 1.0's database and goals on the size of the change.
+
+The first ECO database (run `eco1`) passed every sign-off check but one: the cone copy had wired six `apb_paddr` port nets to new cells ahead of their input buffers (electrical, port_buffers). Its figures, against release 1.0's: setup +5.04 ps (+6.03), hold +6.97 ps (+6.45), worst slew 314.3 ps (314.4), IR drop 1.35% and 1.41%, 47.50 mW (47.46), 1,067 nets rerouted, no start cell moved; every own check passed. The cone copy now takes a port from its input buffer. A second database with that edit has not yet been through sign-off. Release 1.1 is signed off only by one clean-checkout run of `make signoff`, `make views`, `make views-readback` and `signoff run signoff/wcb_eco1.toml --release` that gives SIGNOFF PASS on both configurations; that run has not been made.
+
 ## Release 1.0
 
-Release 1.0 is commit 00d759c. Its figures come from run `release-1.0` (`runs/release-1.0.rst`): a fresh clone of that commit with `build/` linked to an empty folder, then `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` (6,773 s), `make views`, `make views-readback` and `signoff run signoff/wcb.toml --release`. The release run gave **SIGNOFF PASS**: 29 checks passed with the release bars and nothing is pending. The build is the same as that of `full-r4` (equal netlist, equal sign-off figures, a GDS that differs only in its date records). Later commits change documents, run records, a review script for DRC windows (`scripts/drc_windows.py`) and a comment of the sign-off configuration, not the design, the flow, the views or any limit.
+Release 1.0 is commit 00d759c. Its figures come from run `release-1.0` (`runs/release-1.0.rst`): a fresh clone of that commit with `build/` linked to an empty folder, then `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` (6,773 s), `make views`, `make views-readback` and `signoff run signoff/wcb.toml --release`. The release run gave **SIGNOFF PASS**: 29 checks passed with the release bars and nothing is pending. The build is the same as that of `full-r4` (equal netlist, equal sign-off figures, a GDS that differs only in its date records). Later commits change documents, run records, a review script for DRC windows (`scripts/drc_windows.py`) and a comment of the sign-off configuration, not the design, the flow, the views or any limit. The release 1.1 commits add the ECO beside release 1.0 and change no input of its stages; at commit c891e8d, `make signoff` gave SIGNOFF PASS for `signoff/wcb.toml` again with release 1.0's figures (run `eco1`).
 
 | exit criterion | result | run |
 |---|---|---|
@@ -64,7 +74,9 @@ Open:
 
 - The sign-off DRC deck ran on 50 of the die's 247 windows (its own draw, at the release too). Fourteen more draws of the same check (`--seed 1` to `14`) on the release layout passed and covered 200 windows together; 47 windows, 36 of them in the four southern rows around the macro row, were not checked by the deck (`runs/release-1.0.rst`).
 - The timing models' latest clock to output is up to 10.7 ps earlier than the block's own at 10 fF (the model leaves out the resistance of the wire from a port buffer to its pin), and their earliest clock to output up to 21.3 ps later at SS and 12.2 ps at FF (one table per edge, from the latest arrival). A top's setup and hold on paths from the outputs need that margin (integration notes, section Read-back).
-- After a drained reset of `rst_n` alone, the `clk` domain holds the reset values of `QUIESCE` and `IDLE_TIME` until the APB values are sent again, so the ports can accept traffic for a few cycles. The interface specification does not cover this.
+- Release 1.0 still opens the ring ingress and the AXI slave for a few cycles after a drained reset of `rst_n` alone; release 1.1 closes that gap and is not signed off yet (section Release 1.1).
+- In the release 1.1 ECO, the 349 scan enable nets are routed again, because an incremental route over release 1.0's wires stopped on SE pins without an access point (DRT-1231). The detailed route takes about 75 minutes at 8 threads, and 138 clock nets were among the nets that the router moved aside (clock insertion and skew at SS rose by 0.4 and 0.1 ps).
+- The figures of `wcb_eco1` in `runs/signoff.csv` come from the first ECO database (run `eco1`), which failed sign-off's port_buffers item.
 - Hold at FF has 6.5 ps to spare on a scan path, and the worst slew is 5.6 ps under its limit (FF). A top that times the block flat may read hold inside the block a few ps worse than the block alone.
 - The kit's register-file Liberty carries placeholder power (about 5.9 mW a macro at the workload). Sign-off reads a copy without it (`flow/macro_power_view.tcl`), so that each macro draws the specification's 1.5 mW.
 - Mutant survivors 0, 10, 22 and 106, with reasons in the verification plan (two with no port-visible effect, two affecting performance only).
@@ -93,13 +105,14 @@ The test command is
 make ci
 ```
 
-which `.ci/run` calls after it has installed or found the tools. It runs the sign-off's lock, design, bench, mutants and coverage checks, synthesis, floorplan and global placement with the scan chains stitched, the floorplan and scan chain check, and the early sign-off run on the placed database, in about 20 minutes.
+which `.ci/run` calls after it has installed or found the tools. It runs the sign-off's lock, design and bench checks on release 1.0 and, on the ECO's patched copy, also mutants and coverage, side by side, then synthesis, floorplan and global placement with the scan chains stitched, the floorplan and scan chain check, and the early sign-off run on the placed database, in about 20 minutes.
 
 Outside CI:
 
-- `make signoff` builds the design to GDS and runs `signoff` with every own check (about two hours at 12 threads).
-- `make views` builds the hand-off views from the final database, and `make views-readback` reads them back as a chip top would and compares each model with the block.
-- `signoff run signoff/wcb.toml --release` judges the release bars on a built design.
+- `make signoff` builds release 1.0 to GDS and then the ECO, and runs `signoff` on both configurations with every own check on both (about four hours at 12 threads, of which the ECO's detailed route takes 75 minutes). `SIGNOFF_RECORD=wcb_eco1` writes the ECO's figures to `runs/signoff.csv`.
+- `make eco1` builds only the ECO's database, `make eco1-images` draws it with the new cells marked.
+- `make views` builds the hand-off views from the ECO's final database, and `make views-readback` reads them back as a chip top would and compares each model with the block. `VIEWS_DB=build/flow/results/asap7/wcb/base/6_final.odb` gives release 1.0's views.
+- `signoff run signoff/wcb.toml --release` and `signoff run signoff/wcb_eco1.toml --release` judge the release bars on a built design.
 - `make final-images` draws the layout and congestion pictures, and `make model` runs the protocol models.
 
 Results go to `build/`.
