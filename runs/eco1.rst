@@ -43,9 +43,9 @@ with the patched testbench and model, on each design:
    * - the ECO's RTL (sign-off's bench check)
      - passes
      - 14 of 14 bench items, with the other nine runs
-   * - the ECO's final netlist
+   * - the ECO's first final netlist
      - passes
-     - see below
+     - ``BENCH RUN PASS: +test=resets on build/eco1/flow/results/asap7/wcb/base/6_final.v``
 
 The first lines of the run on release 1.0's final netlist::
 

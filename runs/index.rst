@@ -133,6 +133,16 @@ with extracted parasitics, over both modes and all corners.
      - 0 in the router; deck passes on 50 of 247 windows (200 together with
        fourteen more draws, all 0)
      - 61,837 counted, 9,585 um2
+   * - ``eco1``
+     - release 1.0 with ``eco/eco1/rtl.patch``
+     - functional ECO on release 1.0's final database, GDS; sign-off fails
+       port_buffers only (six ``apb_paddr`` ports without their buffer)
+     - +5.0
+     - 0
+     - +7.0 at FF
+     - 0
+     - 0 in the router; deck passes on its draw
+     - 61,861 counted, 9,589 um2; 74 added, 50 removed, 1,067 nets rerouted
 
 Power-grid trials, drop estimates on ``full-r2``'s placement and power
 (sign-off read 38.0 mV on ``VSS`` and 26.1 mV on ``VDD`` for that run):
@@ -206,4 +216,8 @@ ImageMagick.
 ``full-r3_*_drop.png`` and ``full-r4_*_drop.png`` are sign-off's drop
 maps of those runs and
 ``grid-trial1_*.png`` those of the grid trials, drawn by
-``scripts/ir_map.py``.
+``scripts/ir_map.py``. ``eco1_cells.png`` and ``eco1_cells_west.png`` show
+the ECO's first database with its 74 new cells in green, the whole block
+and the group at the west edge (``make eco1-images``, ``flow/eco1_image.tcl``).
+The ``wcb_eco1`` rows of ``signoff.csv`` are the figures that ``--record``
+wrote for that database within the clone's ``make signoff``.

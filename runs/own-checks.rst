@@ -388,3 +388,20 @@ of the layout. On the windows of the sign-off draw of ``full-r4`` and of
   /tmp/drcbad/window0.gds: no via shape to place the window by", exit 1;
 - a grid of 10 by 13 in place of 19 by 13: "ERROR: .../drc: 50 window files
   fall in 47 windows, so the grid does not match the draw", exit 1.
+
+ECO cone copy
+-------------
+
+``scripts/eco/cone_patch.py`` replays the Tcl edit it writes on a copy of
+the database's netlist and compares every register input and output port
+with the resynthesized netlist on random vectors. A copy of the script whose
+first rewired pin is connected to ``rst_n`` in place of its cone, run on
+release 1.0's final netlist and the ECO's synthesis, failed::
+
+    random check: 14834 of 14835 sinks agree on 32768 vectors
+    MISMATCH: apb_prdata[0]_reg/D
+    ECO PATCH FAIL: 1 sinks differ after the patch
+
+with exit 1. The check does not look at port buffers: the first ECO
+database wired six input ports to new cells ahead of their buffers, which
+sign-off's electrical check found (run ``eco1``).
