@@ -12,7 +12,7 @@ Release 1.1 changes one reset outcome as a functional ECO on release 1.0's route
 - The extended `+test=resets` fails on release 1.0's RTL and final netlist (268 mismatches) and passes on the ECO's RTL and netlist (`runs/eco1.rst`).
 - `make eco1` synthesizes the patched copy, carries the 21 changed register inputs' cones and three new registers into release 1.0's final database (`scripts/eco/cone_patch.py`: 74 cells added, 50 removed), places the new cells with every other cell held, routes incrementally (`flow/eco1_layout.tcl`), fills, extracts and writes the GDS. `signoff/wcb_eco1.toml` judges it with the same locked limits, a `[frozen]` table against release 1.0's database and goals on the size of the change.
 
-The first ECO database (run `eco1`) passed every sign-off check but one: the cone copy had wired six `apb_paddr` port nets to new cells ahead of their input buffers (electrical, port_buffers). Its figures, against release 1.0's: setup +5.04 ps (+6.03), hold +6.97 ps (+6.45), worst slew 314.3 ps (314.4), IR drop 1.35% and 1.41%, 47.50 mW (47.46), 1,067 nets rerouted, no start cell moved; every own check passed. The cone copy now takes a port from its input buffer. A second database with that edit has not yet been through sign-off. Release 1.1 is signed off only by one clean-checkout run of `make signoff`, `make views`, `make views-readback` and `signoff run signoff/wcb_eco1.toml --release` that gives SIGNOFF PASS on both configurations; that run has not been made.
+Release 1.1 has no release commit yet. The first ECO database (run `eco1`, built from commit c891e8d) passed every sign-off check but one: the cone copy had wired six `apb_paddr` port nets to new cells ahead of their input buffers (electrical, port_buffers). Its figures, against release 1.0's: setup +5.04 ps (+6.03), hold +6.97 ps (+6.45), worst slew 314.3 ps (314.4), IR drop 1.35% and 1.41%, 47.50 mW (47.46), 1,067 nets rerouted, no start cell moved; every own check passed. The cone copy now takes a port from its input buffer. A second database with that edit has not yet been through sign-off. Release 1.1 is signed off only by one clean-checkout run of `make signoff`, `make views`, `make views-readback` and `signoff run signoff/wcb_eco1.toml --release` that gives SIGNOFF PASS on both configurations; that run has not been made.
 
 ## Release 1.0
 
