@@ -458,7 +458,7 @@ when the database's content changes. The ECO keeps every port, pin shape,
 pin order and the outline of release 1.0 (sign-off's frozen check), so the
 abstract and the pin tables below hold for both releases. The figures in
 this section are release 1.0's; release 1.1's views have not been built
-yet, because its database has not passed sign-off.
+yet, because its release run has not been made.
 
 .. list-table::
    :header-rows: 1

@@ -296,9 +296,50 @@ sinks.
 Second database
 ---------------
 
-The ECO layout stage was started again with the corrected edit in the
-development build. Its sign-off had not been run when this record was
-written.
+``make eco1-edit`` and ``make eco1 NUM_CORES=8`` ran again in the
+development build with the corrected edit, from the inputs of commit
+c8cc8e0, 18:20 to 19:26 UTC. The route ran as before::
+
+    eco1: 349 scan enable nets lose their wires
+    [INFO DRT-0199]   Number of violations = 8191.
+    [INFO DRT-0199]   Number of violations = 1295.
+    [INFO DRT-0199]   Number of violations = 1018.
+    [INFO DRT-0199]   Number of violations = 36.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco1: nets changed           196
+    eco1: start cells moved      0
+    eco1: worst setup            start 6.03 ps, placed 4.70 ps, routed 5.17 ps
+    eco1: worst hold             start 5.99 ps, placed 5.99 ps, routed 5.95 ps
+
+``signoff run signoff/wcb_eco1.toml --only electrical,frozen,goals,slack,equiv``
+on it::
+
+    PASS  equiv        6 of 6 items passed, 78 s
+    PASS  frozen       7 of 7 items passed, 102 s
+    PASS  electrical   13 of 13 items passed, 156 s
+    PASS  slack        36 of 36 items passed, 157 s
+    ERROR goals        4 of 10 items passed, 0 s
+    figures: period_ns=0.9375 setup_slack_ns=0.005173 hold_slack_ns=0.006911
+
+The goals of the bench figures and the die area have no figure in a run
+that leaves those checks out; the four goals on the size passed (74 cells
+added, 50 removed, none moved, 1,056 nets rerouted). Setup is +5.17 ps
+(0.86 ps below release 1.0) and hold +6.91 ps at FF. Worst slew is 314.6 ps
+at FF and 312.0 ps at SS. Then the full ``signoff run signoff/wcb_eco1.toml -j 11`` in the
+development build (791 s)::
+
+    SIGNOFF PASS wcb_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with IR drop 1.3537% on ``VSS`` and 1.4111% on ``VDD`` and 47.50 mW, as on
+the first database. The own checks (``make eco1-check-clock
+eco1-check-cells eco1-check-layout eco1-check-scan eco1-check-four-state``)
+all passed: ``clk`` insertion 279.1 ps and skew 55.4 ps at SS, SLVT 4,838 of
+61,861 cells, 16 chains with 12,559 flops shifted, no unknown control
+output. This is not the release run: the database was built in the
+development build, no views were made from it, and the release bars were
+not applied.
 
 Not checked
 -----------

@@ -143,6 +143,16 @@ with extracted parasitics, over both modes and all corners.
      - 0
      - 0 in the router; deck passes on its draw
      - 61,861 counted, 9,589 um2; 74 added, 50 removed, 1,067 nets rerouted
+   * - ``eco1``, second database
+     - the same, edit with ports from their input buffers
+     - the same stage in the development build, GDS; ``signoff run``
+       SIGNOFF PASS, own checks pass; no views, no release bars
+     - +5.2
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0 in the router; deck passes on its draw
+     - 61,861 counted, 9,589 um2; 74 added, 50 removed, 1,056 nets rerouted
 
 Power-grid trials, drop estimates on ``full-r2``'s placement and power
 (sign-off read 38.0 mV on ``VSS`` and 26.1 mV on ``VDD`` for that run):

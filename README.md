@@ -12,7 +12,7 @@ Release 1.1 changes one reset outcome as a functional ECO on release 1.0's route
 - The extended `+test=resets` fails on release 1.0's RTL and final netlist (268 mismatches) and passes on the ECO's RTL and netlist (`runs/eco1.rst`).
 - `make eco1` synthesizes the patched copy, carries the 21 changed register inputs' cones and three new registers into release 1.0's final database (`scripts/eco/cone_patch.py`: 74 cells added, 50 removed), places the new cells with every other cell held, routes incrementally (`flow/eco1_layout.tcl`), fills, extracts and writes the GDS. `signoff/wcb_eco1.toml` judges it with the same locked limits, a `[frozen]` table against release 1.0's database and goals on the size of the change.
 
-Release 1.1 has no release commit yet. The first ECO database (run `eco1`, built from commit c891e8d) passed every sign-off check but one: the cone copy had wired six `apb_paddr` port nets to new cells ahead of their input buffers (electrical, port_buffers). Its figures, against release 1.0's: setup +5.04 ps (+6.03), hold +6.97 ps (+6.45), worst slew 314.3 ps (314.4), IR drop 1.35% and 1.41%, 47.50 mW (47.46), 1,067 nets rerouted, no start cell moved; every own check passed. The cone copy now takes a port from its input buffer. A second database with that edit has not yet been through sign-off. Release 1.1 is signed off only by one clean-checkout run of `make signoff`, `make views`, `make views-readback` and `signoff run signoff/wcb_eco1.toml --release` that gives SIGNOFF PASS on both configurations; that run has not been made.
+Release 1.1 has no release commit yet. The first ECO database (run `eco1`, built from commit c891e8d) passed every sign-off check but one: the cone copy had wired six `apb_paddr` port nets to new cells ahead of their input buffers (electrical, port_buffers). Its figures, against release 1.0's: setup +5.04 ps (+6.03), hold +6.97 ps (+6.45), worst slew 314.3 ps (314.4), IR drop 1.35% and 1.41%, 47.50 mW (47.46), 1,067 nets rerouted, no start cell moved; every own check passed. The cone copy now takes a port from its input buffer. A second database with that edit, built in the development build from commit c8cc8e0, gave SIGNOFF PASS with every own check passing: setup +5.17 ps, hold +6.91 ps, 1,056 nets rerouted (`runs/eco1.rst`, section Second database). Release 1.1 is signed off only by one clean-checkout run of `make signoff`, `make views`, `make views-readback` and `signoff run signoff/wcb_eco1.toml --release` that gives SIGNOFF PASS on both configurations; that run has not been made.
 
 ## Release 1.0
 
@@ -76,7 +76,8 @@ Open:
 - The timing models' latest clock to output is up to 10.7 ps earlier than the block's own at 10 fF (the model leaves out the resistance of the wire from a port buffer to its pin), and their earliest clock to output up to 21.3 ps later at SS and 12.2 ps at FF (one table per edge, from the latest arrival). A top's setup and hold on paths from the outputs need that margin (integration notes, section Read-back).
 - Release 1.0 still opens the ring ingress and the AXI slave for a few cycles after a drained reset of `rst_n` alone; release 1.1 closes that gap and is not signed off yet (section Release 1.1).
 - In the release 1.1 ECO, the 349 scan enable nets are routed again, because an incremental route over release 1.0's wires stopped on SE pins without an access point (DRT-1231). The detailed route takes about 75 minutes at 8 threads, and 138 clock nets were among the nets that the router moved aside (clock insertion and skew at SS rose by 0.4 and 0.1 ps).
-- The figures of `wcb_eco1` in `runs/signoff.csv` come from the first ECO database (run `eco1`), which failed sign-off's port_buffers item.
+- The figures of `wcb_eco1` in `runs/signoff.csv` come from the first ECO database (run `eco1`), which failed sign-off's port_buffers item. The second database's run passed the record check against them.
+- Release 1.1's clean-checkout release run (`make signoff`, `make views` from the ECO's database, `make views-readback`, `signoff run signoff/wcb_eco1.toml --release`) has not been made, so release 1.1 has no views, no read-back and no targets table yet. The run of the first database was not a clean checkout either: a clone that had built release 1.0 from an empty folder was pulled forward and given the development build's ECO stages.
 - Hold at FF has 6.5 ps to spare on a scan path, and the worst slew is 5.6 ps under its limit (FF). A top that times the block flat may read hold inside the block a few ps worse than the block alone.
 - The kit's register-file Liberty carries placeholder power (about 5.9 mW a macro at the workload). Sign-off reads a copy without it (`flow/macro_power_view.tcl`), so that each macro draws the specification's 1.5 mW.
 - Mutant survivors 0, 10, 22 and 106, with reasons in the verification plan (two with no port-visible effect, two affecting performance only).
