@@ -477,9 +477,9 @@ run passed on the current RTL in the sign-off's bench check (run
      - passes (run ``full-r3``, 50 of 247 windows)
    * - RW-0
      - ``+test=resets``
-     - passes on the ECO's RTL in the sign-off's bench check; fails on
-       release 1.0's RTL and final netlist with 268 mismatches (run
-       ``eco1``)
+     - passes on the ECO's RTL in the sign-off's bench check (run
+       ``release-1.1``) and on the ECO's final netlist; fails on release
+       1.0's RTL and final netlist with 268 mismatches (run ``eco1``)
    * - RW-1
      - ``+test=resets``
      - passes on the ECO's RTL; with the fix taken out of a copy of the RTL

@@ -72,16 +72,17 @@ the abstract blocks M9 and there is nothing to contact. The chip leaves out
 those three ``VDD`` bumps over each instance. A finer chip grid may feed
 more straps, which only lowers the block's drop.
 
-At the sustained workload the block draws 47.5 mW, or 67.8 mA on each rail
-(run ``release-1.0``, static analysis at TT as sign-off runs it, each
+At the sustained workload the block draws 47.5 mW, or 67.9 mA on each rail
+(run ``release-1.1``, static analysis at TT as sign-off runs it, each
 register-file macro taken as the specification's 1.5 mW). Run
-``release-1.0`` is the release build: its ``make signoff`` and its
-``signoff run --release`` gave the same figures. That is 5.6 mA a ``VDD`` site and 8.5 mA a ``VSS`` site on
-average. The macro row along the south edge draws 15 mW of it, so the
-sites nearest that row carry more than the average. The specification's 3% of static
+``release-1.1`` is the release build: its ``make signoff`` and its
+``signoff run --release`` gave the same figures. That is
+5.7 mA a ``VDD`` site and 8.5 mA a ``VSS`` site on average. The macro row
+along the south edge draws 15 mW of it, so the sites nearest that row
+carry more than the average. The specification's 3% of static
 drop (21 mV on each rail) is the block's own, from these feed points to the
 cell pins, and sign-off reads 9.5 mV on ``VSS`` and 9.9 mV on ``VDD`` with
-these feed points (run ``release-1.0``). The drop in the bumps, the package and
+these feed points (run ``release-1.1``). The drop in the bumps, the package and
 the chip's grid above the feed points is the chip's, and comes on top.
 
 Clock entry
@@ -106,7 +107,7 @@ and every crossing between them is synchronized inside the block, so the
 two clocks need no balance against each other. The timing models carry the
 block's clock tree path in every arc (see Timing models).
 
-The figures below are those of run ``release-1.0`` in ``func`` mode,
+The figures below are those of run ``release-1.1`` in ``func`` mode,
 read by the block's own clock check with the routed parasitics and the
 late derate. Insertion is the latest arrival at a register or macro clock
 pin, and the mean arrival is the one that the port delays count from. Skew
@@ -127,53 +128,53 @@ register within 47 ps (5% of the period) of the mean.
      - port register offset (ps)
    * - ``clk``
      - SS, 0.63 V, 100 C
-     - 278.7
-     - 249.7
-     - 55.3
-     - 13.8
+     - 279.1
+     - 249.8
+     - 55.4
+     - 14.0
    * - ``clk``
      - TT, 0.70 V, 25 C
-     - 214.6
-     - 193.8
-     - 42.5
-     - 10.5
+     - 215.1
+     - 193.9
+     - 42.8
+     - 10.6
    * - ``clk``
      - FF, 0.77 V, 0 C
-     - 180.1
-     - 163.9
-     - 35.7
-     - 9.0
+     - 180.6
+     - 164.0
+     - 35.9
+     - 9.1
    * - ``pclk``
      - SS, 0.63 V, 100 C
-     - 108.0
-     - 101.7
-     - 10.2
-     - 1.7
-   * - ``pclk``
-     - TT, 0.70 V, 25 C
-     - 82.2
-     - 76.7
-     - 9.3
+     - 107.9
+     - 101.8
+     - 9.7
      - 1.4
    * - ``pclk``
+     - TT, 0.70 V, 25 C
+     - 82.1
+     - 76.8
+     - 9.0
+     - 1.2
+   * - ``pclk``
      - FF, 0.77 V, 0 C
-     - 68.6
-     - 63.4
-     - 9.1
+     - 68.5
+     - 63.5
+     - 8.8
      - 1.4
 
 The constraints take the port delays from the clock pin of the register
 nearest the mean arrival that the sign-off tool's clock-arrival helper
-measures, without derates. Sign-off reads that mean as 233.3 ps at SS,
-181.3 ps at TT and 153.5 ps at FF for ``clk``, and 94.7, 71.6 and 59.3 ps
-for ``pclk`` (run ``release-1.0``). These are the arrivals that the chip's
+measures, without derates. Sign-off reads that mean as 233.5 ps at SS,
+181.5 ps at TT and 153.7 ps at FF for ``clk``, and 94.8, 71.7 and 59.4 ps
+for ``pclk`` (run ``release-1.1``). These are the arrivals that the chip's
 spine balances against its own registers. The table's means are the
 block's own check's, late-derated and taken over the registers' clock pins,
 and read 10 to 16 ps higher for ``clk``.
 
-``clk`` reaches 12,259 sinks (12,239 registers and the 20 clock pins of the
-ten macros) and ``pclk`` 317 registers. The earliest ``clk`` arrival is at
-a macro's write clock (``u_line_buffer.u_data_b0_l0.u_macro/wclk``), 223.5 ps
+``clk`` reaches 12,260 sinks (12,240 registers and the 20 clock pins of the
+ten macros) and ``pclk`` 319 registers. The earliest ``clk`` arrival is at
+a macro's write clock (``u_line_buffer.u_data_b0_l0.u_macro/wclk``), 223.7 ps
 at SS. The figures are the same in ``shift`` mode.
 
 Ports
@@ -451,14 +452,21 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views`` from the routed
 database of the ECO's final stage (``build/eco1/.../6_final.odb``, release
-1.1) and from the GDS and SPEF that the same stage writes beside it, and
-``VIEWS_DB`` set to release 1.0's ``6_final.odb`` gives release 1.0's. A
-missing database sends make to that stage first. Every view is made again
-when the database's content changes. The ECO keeps every port, pin shape,
-pin order and the outline of release 1.0 (sign-off's frozen check), so the
-abstract and the pin tables below hold for both releases. The figures in
-this section are release 1.0's; release 1.1's views have not been built
-yet, because its release run has not been made.
+1.1) and from the GDS and SPEF that the same stage writes beside it.
+Release 1.0's views are built by ``make views
+VIEWS_DB=build/flow/results/asap7/wcb/base/6_final.odb``. A missing
+database sends make to that stage first. Every view is made again when the
+database's content changes. The figures in this section are those of
+release 1.1's views (run ``release-1.1``). The ECO kept every port, pin
+shape, pin order and the outline of release 1.0 (sign-off's frozen check),
+so the abstract and the pin tables hold for both releases.
+
+Against release 1.0's views the largest changes in the tables below are
+at the APB ports. Setup of ``apb_psel`` is 6.5 ps higher at SS and its hold
+4.0 ps lower, and the clock to output of ``apb_prdata[0]`` is up to 5.2 ps
+later. Every other figure of the Read-back tables moved by at most 2.3 ps,
+and the models' clock tree paths and the block's own clock insertion and
+skew by at most 0.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -586,50 +594,50 @@ as follows (rise / fall, ps), with the clock pins' capacitance.
      - pin capacitance (fF)
    * - ``clk``
      - ``wcb_slow``
-     - 186.9 / 201.4
-     - 244.3 / 263.5
+     - 187.1 / 201.6
+     - 244.7 / 264.0
      - 8.91
    * - ``clk``
      - ``wcb_typical``
-     - 148.2 / 156.1
-     - 192.5 / 202.2
+     - 148.4 / 156.3
+     - 193.0 / 202.7
      - 9.10
    * - ``clk``
      - ``wcb_fast``
-     - 126.9 / 131.6
-     - 163.8 / 169.6
+     - 127.1 / 131.8
+     - 164.3 / 170.1
      - 9.40
    * - ``pclk``
      - ``wcb_slow``
-     - 72.5 / 79.7
-     - 85.6 / 92.6
-     - 5.47
+     - 72.8 / 79.9
+     - 85.4 / 92.5
+     - 5.49
    * - ``pclk``
      - ``wcb_typical``
-     - 56.9 / 59.5
-     - 68.1 / 70.9
-     - 5.56
+     - 57.1 / 59.7
+     - 68.0 / 70.8
+     - 5.59
    * - ``pclk``
      - ``wcb_fast``
-     - 48.1 / 48.8
-     - 58.5 / 59.6
-     - 5.71
+     - 48.3 / 49.0
+     - 58.3 / 59.5
+     - 5.74
 
 The port budgets count from the sign-off mean arrival under Clock entry
-(233.3 ps for ``clk`` at SS), which lies between the minimum and maximum
+(233.5 ps for ``clk`` at SS), which lies between the minimum and maximum
 paths. A chip tree that balances the block to the maximum path clocks the
-block's port registers 16 to 30 ps early against the chip's registers (SS
-30.2, TT 20.9, FF 16.1 ps for ``clk``). The chip's timing with the models
+block's port registers 16 to 31 ps early against the chip's registers (SS
+30.5, TT 21.3, FF 16.4 ps for ``clk``). The chip's timing with the models
 shows that at the ports, but the spine should balance to the mean arrival.
 
 The models also carry a setup arc of ``rst_n`` against ``clk`` and of
-``presetn`` against ``pclk`` (-149.5 and -41.7 ps at SS, rising), from the
+``presetn`` against ``pclk`` (-149.8 and -41.4 ps at SS, rising), from the
 paths to the first synchronizer stages, and no hold arc. They are not real
 constraints. Each reset is asynchronous, and the top bounds it as the
 block's constraints do (at most 700 ps from the ``rst_n`` pin and 3 ns from
 ``presetn`` to the synchronizers, hold cut) or cuts it. ``scan_en`` has no
 arc. ``VDD`` and ``VSS`` appear in the models as plain inputs without arcs,
-and the models' area (11,876.9 um2) is not the block's outline, which the
+and the models' area (11,880.2 um2) is not the block's outline, which the
 abstract gives.
 
 The models contain neither the block's uncertainty nor its derates. On the
@@ -653,7 +661,7 @@ all. ``scripts/views/readback_compare.py`` then compares each corner's
 model with the block: it fails if a port is timed on one side only, or if
 setup or hold differ by more than 0.5 ps, and it reports the differences of
 clock to output. The figures below are from the views of run
-``release-1.0``.
+``release-1.1``.
 
 .. list-table:: Inputs: setup and hold against the clock at the block's ``clk`` or ``pclk`` pin, equal in model and block (ps)
    :header-rows: 1
@@ -667,70 +675,70 @@ clock to output. The figures below are from the views of run
      - hold FF
    * - ``ring_in_valid``
      - ``clk``
-     - 71.6
-     - 146.6
-     - -0.8
-     - 106.9
+     - 73.9
+     - 147.0
+     - 0.2
+     - 107.3
    * - ``ring_in_data[0]``
      - ``clk``
-     - -70.7
-     - 104.1
-     - -75.9
-     - 98.2
+     - -71.1
+     - 104.5
+     - -76.2
+     - 98.6
    * - ``ring_snp_valid``
      - ``clk``
-     - 193.9
-     - 112.4
-     - 51.6
-     - 98.3
+     - 193.3
+     - 112.6
+     - 51.1
+     - 98.4
    * - ``ring_out_ready``
      - ``clk``
-     - 203.3
+     - 201.9
      - 59.4
-     - 113.0
+     - 113.4
      - 68.2
    * - ``s_axi_awvalid``
      - ``clk``
      - -96.7
      - 134.5
-     - -87.1
-     - 112.1
+     - -87.2
+     - 112.2
    * - ``s_axi_wdata[0]``
      - ``clk``
-     - -94.1
-     - 128.9
-     - -88.9
-     - 111.9
+     - -94.3
+     - 129.1
+     - -89.0
+     - 112.0
    * - ``m_axi_wready``
      - ``clk``
-     - 149.9
-     - 85.2
-     - 124.8
-     - 78.4
+     - 149.8
+     - 85.3
+     - 124.7
+     - 78.5
    * - ``m_axi_bvalid``
      - ``clk``
-     - -73.7
-     - 122.6
-     - -77.8
-     - 102.9
+     - -73.5
+     - 122.4
+     - -77.7
+     - 102.8
    * - ``apb_psel``
      - ``pclk``
-     - 283.7
-     - -50.2
-     - 130.1
-     - -5.4
+     - 290.2
+     - -54.2
+     - 132.7
+     - -6.8
    * - ``scan_in[0]``
      - ``clk``
-     - -48.7
-     - 88.6
-     - -65.5
-     - 89.0
+     - -48.8
+     - 88.8
+     - -65.7
+     - 89.3
    * - ``scan_in[15]``
      - ``pclk``
-     - 45.7
-     - -15.2
-     - 12.9
-     - 7.9
+     - 46.0
+     - -15.4
+     - 13.0
+     - 7.8
 
 .. list-table:: Outputs: clock to output at 10 fF, latest / earliest (ps)
    :header-rows: 1
@@ -744,70 +752,70 @@ clock to output. The figures below are from the views of run
      - block FF
    * - ``ring_in_ready[0]``
      - ``clk``
-     - 386.9 / 376.2
-     - 391.8 / 364.1
+     - 386.5 / 375.7
+     - 391.4 / 363.5
      - 231.5 / 230.4
      - 236.8 / 227.6
    * - ``ring_snp_ready``
      - ``clk``
-     - 407.2 / 398.6
-     - 407.8 / 377.3
-     - 249.6 / 248.4
-     - 250.1 / 236.2
+     - 406.8 / 398.2
+     - 407.3 / 376.9
+     - 249.4 / 248.2
+     - 249.9 / 236.0
    * - ``ring_out_valid``
      - ``clk``
      - 395.3 / 388.7
-     - 398.8 / 370.0
+     - 398.7 / 369.9
      - 239.3 / 238.0
      - 242.0 / 230.2
    * - ``s_axi_awready``
      - ``clk``
      - 404.2 / 403.5
-     - 407.0 / 388.9
+     - 406.9 / 388.9
      - 243.6 / 242.3
      - 245.8 / 235.1
    * - ``s_axi_bvalid``
      - ``clk``
-     - 400.9 / 389.5
-     - 409.0 / 376.3
-     - 240.0 / 238.3
-     - 249.2 / 236.9
+     - 402.3 / 390.7
+     - 410.4 / 377.5
+     - 240.7 / 239.0
+     - 250.0 / 237.6
    * - ``m_axi_awvalid``
      - ``clk``
-     - 381.5 / 372.1
-     - 383.7 / 356.0
-     - 231.9 / 230.3
-     - 233.6 / 222.4
+     - 381.3 / 371.9
+     - 383.5 / 355.8
+     - 231.8 / 230.2
+     - 233.5 / 222.3
    * - ``m_axi_wvalid``
      - ``clk``
-     - 399.6 / 385.1
-     - 407.3 / 375.0
-     - 243.9 / 242.2
-     - 254.6 / 243.4
+     - 398.9 / 384.5
+     - 406.7 / 374.5
+     - 243.5 / 241.9
+     - 254.2 / 243.0
    * - ``apb_pready``
      - ``pclk``
-     - 246.6 / 238.9
-     - 247.2 / 228.1
-     - 135.7 / 135.7
-     - 136.4 / 130.4
+     - 246.3 / 238.7
+     - 247.0 / 227.8
+     - 135.6 / 135.6
+     - 136.3 / 130.3
    * - ``apb_prdata[0]``
      - ``pclk``
-     - 222.1 / 216.7
-     - 223.9 / 208.7
-     - 124.9 / 124.2
-     - 126.5 / 120.9
+     - 226.9 / 221.9
+     - 228.7 / 212.9
+     - 127.4 / 126.7
+     - 129.0 / 122.8
    * - ``scan_out[0]``
      - ``clk``
-     - 371.0 / 370.4
-     - 371.8 / 360.6
-     - 225.3 / 224.5
-     - 226.1 / 219.5
+     - 372.7 / 371.6
+     - 373.5 / 361.9
+     - 225.5 / 224.5
+     - 226.3 / 219.5
    * - ``scan_out[15]``
      - ``pclk``
-     - 276.0 / 270.8
-     - 276.8 / 262.7
-     - 156.9 / 155.9
-     - 157.6 / 151.6
+     - 275.9 / 270.8
+     - 276.7 / 262.7
+     - 156.8 / 155.9
+     - 157.5 / 151.6
 
 Over all ports the comparison gives:
 
@@ -822,11 +830,11 @@ Over all ports the comparison gives:
    * - SS
      - equal to 0.0 ps
      - -8.1 (``s_axi_bvalid``) to -0.4 ps
-     - +7.3 to +21.3 ps (``ring_snp_ready``)
+     - +7.9 to +21.3 ps (``ring_snp_ready``)
    * - TT
      - equal to 0.0 ps
-     - -9.3 (``m_axi_wvalid``) to -0.4 ps
-     - +2.0 to +15.6 ps (``ring_snp_ready``)
+     - -9.0 (``m_axi_wvalid``) to -0.4 ps
+     - +1.9 to +15.6 ps (``ring_snp_ready``)
    * - FF
      - equal to 0.0 ps
      - -10.7 (``m_axi_wvalid``) to -0.4 ps
@@ -840,25 +848,28 @@ bits with no register field, ``apb_paddr[1:0]``, ``apb_pwdata[31:16]`` and
 these reasons:
 
 - Latest clock to output: the model is up to 10.7 ps earlier than the
-  block. With no load at the pin the two agree exactly (``m_axi_wvalid``
-  374.1 ps on both sides at SS, and four other outputs read so). The model adds the top's load at the
+  block. With no load at the pin the two agree exactly (on release 1.0's
+  views ``m_axi_wvalid`` read 374.1 ps on both sides at SS, and four other
+  outputs read so). The model adds the top's load at the
   output of the port buffer as a lumped capacitance and leaves out the
   resistance of the wire between that buffer and the pin. Where the buffer
   stands far from its pin, the block's delay grows more with the load:
-  ``m_axi_wvalid``'s port buffer drives 11.2 fF at no load, with 13.4 ps
-  of wire delay to the pin, and is 7.7 ps later in the block than in the model at SS and
-  10.7 ps at FF. A top's setup on paths from these outputs is therefore
+  ``m_axi_wvalid``'s port buffer drives 11.0 fF at no load, and is 7.8 ps
+  later in the block than in the model at SS and 10.7 ps at FF. Its wire
+  delay to the pin read 13.4 ps on release 1.0's views, where the net
+  carried 11.2 fF. A top's setup on paths from these outputs is therefore
   optimistic by up to 11 ps at 10 fF, and by more at larger loads, so the
   top keeps that margin on them or times them flat.
 - Earliest clock to output: the model is up to 21.3 ps later than the
   block at SS and 12.2 ps at FF. A model has one table for each output
   edge, filled from the latest arrival of that edge. The block's early
   analysis takes the smaller slews at every pin: the clock reaches
-  ``ring_out_valid_reg`` 8 ps earlier (203.5 against 211.5 ps at SS), and
-  the opposite output edge is faster, so the earliest arrival is 370.0 ps
-  against the model's 388.7 ps. A top's hold check on paths from these
-  outputs is therefore optimistic by up to 12.2 ps at FF and 21.3 ps at
-  SS, and the top must keep that margin on them or time them flat.
+  ``ring_out_valid_reg`` about 8 ps earlier (203.5 against 211.5 ps at SS
+  on release 1.0's views), and the opposite output edge is faster, so the
+  earliest arrival is 369.9 ps against the model's 388.7 ps. A top's hold
+  check on paths from these outputs is therefore optimistic by up to
+  12.2 ps at FF and 21.3 ps at SS, and the top must keep that margin on
+  them or time them flat.
 - With ideal clocks at the top, OpenSTA takes the model's clock tree path
   off every arc. The top must propagate its clocks to read the figures
   above.
@@ -904,10 +915,10 @@ Known limits
   earliest up to 21.3 ps late against the block's own timing, as given
   under Read-back, so a top's setup and hold on paths from the outputs
   need that margin.
-- Hold inside the block has 6.5 ps to spare at FF (a scan path), and the
-  worst slew is 5.6 ps under the limit. A top that times the block flat
-  with its own parasitics and derates may read both a few ps worse than
-  the block alone did.
+- Hold inside the block has 6.9 ps to spare at FF (from the input
+  ``ring_in_data[230]``), and the worst slew is 5.4 ps under the limit. A
+  top that times the block flat with its own parasitics and derates may
+  read both a few ps worse than the block alone did.
 - There is a model of ``func`` mode only. The top times scan shift flat,
   with ``wcb_shift.sdc``, or not at all.
 - The models have no arc for ``scan_en``, and their setup arcs for
@@ -925,10 +936,12 @@ Known limits
   chip's stream merge, DRC and LVS see ten empty cells there, as the
   block's sign-off did (it takes them as black boxes with their LEF pins).
 - Sign-off's DRC deck ran on 50 of the die's 247 windows of about 10 um.
-  Fourteen more draws of the same check on the release layout passed and
-  covered 200 windows together (run ``release-1.0``). The other 47, 36 of
-  them in the four southern rows around the macro row, were not checked by
-  the deck.
+  Thirteen more draws of the same check on release 1.1's layout passed and
+  covered 213 windows together, every window with an ECO cell among them
+  (run ``release-1.1``). The other 34, 26 of them in the three southern
+  rows around the macro row, were not checked by the deck. On release
+  1.0's layout fourteen more draws covered 200 windows (run
+  ``release-1.0``).
 - Only the read-back sessions above have read these views. No chip top
   has, the GDS has not been placed in a chip layout, and the abstract's
   blockages and pins were compared with the block's database only by the

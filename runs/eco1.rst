@@ -337,14 +337,21 @@ the first database. The own checks (``make eco1-check-clock
 eco1-check-cells eco1-check-layout eco1-check-scan eco1-check-four-state``)
 all passed: ``clk`` insertion 279.1 ps and skew 55.4 ps at SS, SLVT 4,838 of
 61,861 cells, 16 chains with 12,559 flops shifted, no unknown control
-output. This is not the release run: the database was built in the
-development build, no views were made from it, and the release bars were
-not applied.
+output. This was not the release run. Run ``release-1.1`` built the same
+database again from a clean checkout of commit 82cc6a2, at 12 threads.
+Its netlist, DEF, SPEF and GDS came out equal in content, and that run made the views and the
+release bars from it (run record release-1.1). The extended
+``+test=resets`` run passed on this database's final netlist as on the
+first one's::
+
+    BENCH RUN PASS: +test=resets on build/eco1/flow/results/asap7/wcb/base/6_final.v
 
 Not checked
 -----------
 
 - The edited database was not simulated with the extended ``+test=resets``
   at gate level with delays; the netlist runs use unit-delay cell models.
-- The sign-off DRC deck reads its own draw of windows, which need not hold
-  the ECO's cells.
+- The sign-off DRC deck reads its own draw of windows, which holds 3 of the
+  15 windows with ECO cells. Further draws on the release layout took in
+  the other 12 (run record release-1.1, section DRC windows beyond
+  sign-off's draw).

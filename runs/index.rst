@@ -153,6 +153,19 @@ with extracted parasitics, over both modes and all corners.
      - 0
      - 0 in the router; deck passes on its draw
      - 61,861 counted, 9,589 um2; 74 added, 50 removed, 1,056 nets rerouted
+   * - ``release-1.1``
+     - release 1.0 with ``eco/eco1/rtl.patch``
+     - clean checkout of 82cc6a2: ``make signoff`` (release 1.0 and the
+       ECO), views from the ECO, read-back and ``signoff run --release``,
+       SIGNOFF PASS on both configurations; the same ECO database as
+       ``eco1``'s second
+     - +5.2
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0 in the router; deck passes on 50 of 247 windows (213 together
+       with thirteen more draws, all 0)
+     - 61,861 counted, 9,589 um2; 74 added, 50 removed, 1,056 nets rerouted
 
 Power-grid trials, drop estimates on ``full-r2``'s placement and power
 (sign-off read 38.0 mV on ``VSS`` and 26.1 mV on ``VDD`` for that run):
@@ -213,7 +226,7 @@ Sign-off runs with ``--only`` on the RTL:
 Each run that decided something has a record of its own under its name
 (synth-s64, place-r2, place-r6, cts-trial1, cts-trial2, full-r1,
 cts-trial3, full-r2, bench-mutants, grid-trial1, full-r3, full-r4,
-release-1.0), and own-checks lists the
+release-1.0, eco1, release-1.1), and own-checks lists the
 bad inputs on which each own check was seen to fail. ``layout.png`` and
 ``place_congestion.png`` are from place-r6; ``full-r2_*.png`` are the final
 report's pictures of full-r2, scaled down with ImageMagick. ``signoff.csv``
@@ -230,4 +243,5 @@ maps of those runs and
 the ECO's first database with its 74 new cells in green, the whole block
 and the group at the west edge (``make eco1-images``, ``flow/eco1_image.tcl``).
 The ``wcb_eco1`` rows of ``signoff.csv`` are the figures that ``--record``
-wrote for that database within the clone's ``make signoff``.
+wrote for the ECO's database within ``make signoff`` of run
+``release-1.1``.

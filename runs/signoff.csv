@@ -27,11 +27,11 @@ wcb_eco1,core_area_um2,21240.6
 wcb_eco1,die_area_um2,22931
 wcb_eco1,excepted_endpoints,428
 wcb_eco1,exceptions,10
-wcb_eco1,hold_slack_ns,0.006965
+wcb_eco1,hold_slack_ns,0.006911
 wcb_eco1,max_delays_ns,3.7
 wcb_eco1,period_ns,0.9375
-wcb_eco1,power_mw,47.5025
-wcb_eco1,setup_slack_ns,0.005035
+wcb_eco1,power_mw,47.5031
+wcb_eco1,setup_slack_ns,0.005173
 wcb_eco1,synth_cells,58481
 wcb_eco1,timed_endpoints,54702
-wcb_eco1,wire_length_um,437279
+wcb_eco1,wire_length_um,437236

@@ -4,19 +4,54 @@ Bali-WCB is the posted-write ordering and merge buffer at an I/O ring stop of a 
 
 ![Routed design, run release-1.0](runs/release-1.0_routing.png)
 
-## Release 1.1, not signed off yet
+The picture is release 1.0's layout. Release 1.1 adds 74 cells to it (`runs/eco1_cells.png`).
+
+## Release 1.1
+
+Release 1.1 is commit 82cc6a2. Its figures come from run `release-1.1` (`runs/release-1.1.rst`): a fresh clone of that commit with `build/` linked to an empty folder, then `make signoff NUM_CORES=12 SIGNOFF_RECORD=wcb_eco1` (11,117 s), `make views`, `make views-readback` and `signoff run signoff/wcb_eco1.toml --release`. `make signoff` built release 1.0 and then the ECO from nothing and gave **SIGNOFF PASS** on both configurations, `signoff/wcb.toml` and `signoff/wcb_eco1.toml`, with every own check passing on both. The release bars then gave SIGNOFF PASS for the ECO with 30 checks and nothing pending. The commits after 82cc6a2 add this run's records and documents, and change no input of a stage, a view or a check.
 
 Release 1.1 changes one reset outcome as a functional ECO on release 1.0's routed database: after a reset of `rst_n`, alone or with `presetn`, the ring ingress (`ring_in_ready`) and the AXI slave (`s_axi_awready`) stay closed until the configuration word sent after that reset has arrived, and then follow its `QUIESCE`. With `QUIESCE` clear they open at most 4 `pclk` plus 8 `clk` cycles after the later reset ends. Release 1.0 opened them for a few cycles with the `clk` domain's reset value of `QUIESCE`. `STATUS.IDLE` no longer reads 1 from a snapshot older than the last configuration word, a replayed word after `presetn` carries no `FLUSH`, and `presetn` alone sends one word, not two. The interface specification (section Resets), the design review (section Reset-window review) and the integration notes (section Resets and quiesce) give the new outcome and the drain procedure.
 
-- `eco/eco1/rtl.patch` and `eco/eco1/bench.patch` change a copy of the RTL, testbench and model in `build/eco1/src`; release 1.0's files stay as they are, and `make` still rebuilds its database with the same figures.
-- The extended `+test=resets` fails on release 1.0's RTL and final netlist (268 mismatches) and passes on the ECO's RTL and netlist (`runs/eco1.rst`).
-- `make eco1` synthesizes the patched copy, carries the 21 changed register inputs' cones and three new registers into release 1.0's final database (`scripts/eco/cone_patch.py`: 74 cells added, 50 removed), places the new cells with every other cell held, routes incrementally (`flow/eco1_layout.tcl`), fills, extracts and writes the GDS. `signoff/wcb_eco1.toml` judges it with the same locked limits, a `[frozen]` table against release 1.0's database and goals on the size of the change.
+- `eco/eco1/rtl.patch` and `eco/eco1/bench.patch` change a copy of the RTL, testbench and model in `build/eco1/src`. Release 1.0's files stay as they are, and `make` still rebuilds its database with the same figures.
+- `make eco1` synthesizes the patched copy, carries the 21 changed register inputs' cones and three new registers into release 1.0's final database (`scripts/eco/cone_patch.py`: 74 cells added, 50 removed), places the new cells with every other cell held, routes incrementally (`flow/eco1_layout.tcl`), fills, extracts and writes the GDS. `signoff/wcb_eco1.toml` judges it with the same locked limits, a `[frozen]` table against release 1.0's database and goals on the size of the change. Equivalence is proved against the resynthesized patched RTL.
+- The hand-off views of `make views` are release 1.1's. Ports, pin shapes, pin order and the outline are release 1.0's (sign-off's frozen check).
 
-Release 1.1 has no release commit yet. The first ECO database (run `eco1`, built from commit c891e8d) passed every sign-off check but one: the cone copy had wired six `apb_paddr` port nets to new cells ahead of their input buffers (electrical, port_buffers). Its figures, against release 1.0's: setup +5.04 ps (+6.03), hold +6.97 ps (+6.45), worst slew 314.3 ps (314.4), IR drop 1.35% and 1.41%, 47.50 mW (47.46), 1,067 nets rerouted, no start cell moved; every own check passed. The cone copy now takes a port from its input buffer. A second database with that edit, built in the development build from commit c8cc8e0, gave SIGNOFF PASS with every own check passing: setup +5.17 ps, hold +6.91 ps, 1,056 nets rerouted (`runs/eco1.rst`, section Second database). Release 1.1 is signed off only by one clean-checkout run of `make signoff`, `make views`, `make views-readback` and `signoff run signoff/wcb_eco1.toml --release` that gives SIGNOFF PASS on both configurations; that run has not been made.
+| exit criterion | result | run |
+|---|---|---|
+| one clean-checkout run gives SIGNOFF PASS on both configurations with every own check passing | SIGNOFF PASS for `wcb` and `wcb_eco1`, and for `wcb_eco1` with the release bars; every own check passes on both | release-1.1 |
+| the new test fails on release 1.0 and passes on release 1.1 | the extended `+test=resets` fails on release 1.0's RTL and final netlist (268 mismatches) and passes on the ECO's RTL and final netlist | eco1, release-1.1 |
+| the change stays small and leaves release 1.0's cells in place | 74 cells added (at most 80), 50 removed (at most 60), none moved, 1,056 nets rerouted (at most 1,260); ports, pins, pin order, outline and clock tree unchanged | release-1.1 |
+| release 1.0's margins kept, a loss over 1 ps explained | setup +5.2 ps (release 1.0: +6.0), hold +6.9 ps (+6.5), worst slew 314.6 ps (314.4), IR drop and power within 0.1% | release-1.1 |
+
+## Targets and results
+
+Release 1.1's figures, from run `release-1.1`, with release 1.0's from run `release-1.0` beside them. Timing figures are sign-off's, with extracted parasitics, over both modes and all three corners.
+
+| target | release 1.1 | release 1.0 |
+|---|---|---|
+| `signoff` gives SIGNOFF PASS at every corner and mode | SIGNOFF PASS, with and without the release bars | SIGNOFF PASS, with and without the release bars |
+| setup at SS, `clk` 937.5 ps, 28 ps uncertainty, 5% OCV | +5.2 ps worst over `func` and `shift` (`u_ring_ingress.skid_count[1]_reg` to `u_merge.m_table_full[0]_reg`, SS) | +6.0 ps, same path |
+| hold at SS and FF, 8 ps uncertainty | +6.9 ps worst (FF, `ring_in_data[230]` to `u_ring_ingress.port_data_q[230]_reg`, both modes) | +6.5 ps (FF, `cfg_idle_time[5]_reg` to the scan input of `u_merge.g_slot[15].deadline_q[5]_reg`) |
+| port delays 375 ps (ring), 470 ps (AXI), 4 ns (APB) | in the SDC, counted from the mean clock arrival; sign-off's sdc and clocks checks pass | the same |
+| clock insertion at most 350 ps, skew at most 80 ps | 279.1 ps and 55.4 ps at SS, late-derated (own clock check) | 278.7 ps and 55.3 ps |
+| SLVT at most 28% of cells | 7.82% (4,838 of 61,861 cells) (own cell check) | 7.82% (4,833 of 61,837) |
+| static IR drop at most 3% per rail | VSS 1.35% (9.48 mV), VDD 1.41% (9.88 mV) (47.50 mW at the workload, each macro at the specified 1.5 mW) | 1.35% and 1.41% (47.46 mW) |
+| slew, capacitance and fanout within the limits | sign-off electrical passes; worst slew 314.6 ps against 320 ps (FF; 312.0 ps at SS) | 314.4 ps (FF; 312.4 ps at SS) |
+| starting utilization 54% | release 1.0's placement | 53.87% (place-r6) |
+| signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 0 router violations; sign-off routing, DRC (50 of 247 windows; 13 more draws took in every window that holds an ECO cell, 213 together, all with 0 violations) and LVS pass | the same, DRC on 200 windows with fourteen more draws |
+| die 1.5:1, fixed at RTL freeze | 185.436 x 123.660 um (22,931 um2), 1.4996:1, unchanged (frozen check) | the same |
+| about 48,000 cells (ceiling 96,000) | 58,481 synthesized from the patched RTL, 52,110 without buffers and ties (sign-off's size count); 61,861 in the final database | 58,601, 52,144; 61,837 |
+| exactly ten `fakeregfile_64x64`, no `fakeregfile_128x64` | ten, none | ten, none |
+| merge and release throughput at least 34.1 GB/s | 34.13 and 34.13 GB/s | the same |
+| line close to first beat at most 5 cycles | 4 | 4 |
+| snoop miss response at most 4 cycles, hit at most 4 after the last beat | 3 and 3 | 3 and 3 |
+| mutants: 85% of 30 over all modules, 70% of 20 in control | 27 of 30, 19 of 20 (on the patched RTL) | 27 of 30, 19 of 20 |
+| coverage: 90% of lines and of branches | 100% and 100% | 100% and 100% |
+| timing models agree with the block | setup and hold equal at all 791 timed inputs at every corner; clock to output differs as listed under Open | the same |
 
 ## Release 1.0
 
-Release 1.0 is commit 00d759c. Its figures come from run `release-1.0` (`runs/release-1.0.rst`): a fresh clone of that commit with `build/` linked to an empty folder, then `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` (6,773 s), `make views`, `make views-readback` and `signoff run signoff/wcb.toml --release`. The release run gave **SIGNOFF PASS**: 29 checks passed with the release bars and nothing is pending. The build is the same as that of `full-r4` (equal netlist, equal sign-off figures, a GDS that differs only in its date records). Later commits change documents, run records, a review script for DRC windows (`scripts/drc_windows.py`) and a comment of the sign-off configuration, not the design, the flow, the views or any limit. The release 1.1 commits add the ECO beside release 1.0 and change no input of its stages; at commit c891e8d, `make signoff` gave SIGNOFF PASS for `signoff/wcb.toml` again with release 1.0's figures (run `eco1`).
+Release 1.0 is commit 00d759c, and it stays buildable: `make signoff` builds it first, and `signoff/wcb.toml` judges it. Its figures come from run `release-1.0` (`runs/release-1.0.rst`): a fresh clone of that commit with `build/` linked to an empty folder, then `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` (6,773 s), `make views`, `make views-readback` and `signoff run signoff/wcb.toml --release`. The release run gave **SIGNOFF PASS**: 29 checks passed with the release bars and nothing is pending. The release 1.1 commits add the ECO beside release 1.0 and change no input of its stages. Run `release-1.1` built release 1.0 again from an empty folder with the same figures.
 
 | exit criterion | result | run |
 |---|---|---|
@@ -24,63 +59,38 @@ Release 1.0 is commit 00d759c. Its figures come from run `release-1.0` (`runs/re
 | the testbench measures both latency bounds and 34.1 GB/s sustained on the rebanked buffer, and checks program order under fences, flushes and snoop hits | close to first beat 4 cycles (at most 5), snoop response 3 cycles on a miss and 3 after the last beat on a hit (at most 4), merge and release 34.13 GB/s on the ten-macro buffer; the reference model checks program order and content of every released line in every run, with fences in the fences and order runs, flushes in the order and apb runs, and snoop hits in the snoops, latency and order runs; all ten runs pass | release-1.0 |
 | the netlist holds no `fakeregfile_128x64` and exactly ten macros | ten `fakeregfile_64x64`, no `fakeregfile_128x64` (own cell check on the final database and netlist, sign-off's macros check) | release-1.0 |
 
-The hand-off views are built by `make views` from the signed-off database into `build/views`: GDS, LEF abstract, Liberty for SS, TT and FF (one session a corner), the netlist with and without supplies, SPEF, the SDC of each mode, and the technology set-up script that removes `fakeregfile_128x64` from the installed kit. How a chip team places the block, feeds it, clocks it, resets it and reads the views is in the integration notes (`doc/integration.rst`).
-
-## Targets and results
-
-Timing figures are sign-off's, with extracted parasitics, over both modes and all three corners.
-
-| target | measured | run |
-|---|---|---|
-| `signoff` gives SIGNOFF PASS at every corner and mode | SIGNOFF PASS, with and without the release bars | release-1.0 |
-| setup at SS, `clk` 937.5 ps, 28 ps uncertainty, 5% OCV | +6.0 ps worst over `func` and `shift` (`u_ring_ingress.skid_count[1]_reg` to `u_merge.m_table_full[0]_reg`, SS) | release-1.0 |
-| hold at SS and FF, 8 ps uncertainty | +6.5 ps worst (FF, `cfg_idle_time[5]_reg` to the scan input of `u_merge.g_slot[15].deadline_q[5]_reg`, both modes) | release-1.0 |
-| port delays 375 ps (ring), 470 ps (AXI), 4 ns (APB) | in the SDC, counted from the mean clock arrival; sign-off's sdc and clocks checks pass | release-1.0 |
-| clock insertion at most 350 ps, skew at most 80 ps | 278.7 ps and 55.3 ps at SS, late-derated (own clock check) | release-1.0 |
-| SLVT at most 28% of cells | 7.82% (4,833 of 61,837 cells) (own cell check) | release-1.0 |
-| static IR drop at most 3% per rail | VSS 1.35% (9.48 mV), VDD 1.41% (9.89 mV) (47.46 mW at the workload, each macro at the specified 1.5 mW) | release-1.0 |
-| slew, capacitance and fanout within the limits | sign-off electrical passes; worst slew 314.4 ps against 320 ps (FF; 312.4 ps at SS) | release-1.0 |
-| starting utilization 54% | 53.87% | place-r6 |
-| signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 0 router violations; sign-off routing, DRC (50 of 247 windows; 200 with fourteen more draws) and LVS pass | release-1.0 |
-| die 1.5:1, fixed at RTL freeze | 185.436 x 123.660 um (22,931 um2), 1.4996:1; goal on `die_area_um2` met | release-1.0 |
-| about 48,000 cells (ceiling 96,000) | 58,601 synthesized at 48 slots, 52,144 of them without buffers and ties (sign-off's size count); 61,837 in the final database | release-1.0 |
-| exactly ten `fakeregfile_64x64`, no `fakeregfile_128x64` | ten, none | release-1.0 |
-| merge and release throughput at least 34.1 GB/s | 34.13 and 34.13 GB/s | release-1.0 |
-| line close to first beat at most 5 cycles | 4 | release-1.0 |
-| snoop miss response at most 4 cycles, hit at most 4 after the last beat | 3 and 3 | release-1.0 |
-| mutants: 85% of 30 over all modules, 70% of 20 in control | 27 of 30, 19 of 20 | release-1.0 |
-| coverage: 90% of lines and of branches | 100% and 100% | release-1.0 |
-| timing models agree with the block | setup and hold equal at all 791 timed inputs at every corner; clock to output differs as listed under Open | release-1.0 |
+Release 1.0's hand-off views come from `make views VIEWS_DB=build/flow/results/asap7/wcb/base/6_final.odb`. How a chip team places the block, feeds it, clocks it, resets it and reads the views is in the integration notes (`doc/integration.rst`).
 
 ## Status
 
-The RTL is frozen at 1861ebd with the outline above (`doc/plan.rst`, section RTL freeze). An RTL change now needs a reason from a report, a review finding or a failing test.
+The RTL of release 1.0 is frozen at 1861ebd with the outline above (`doc/plan.rst`, section RTL freeze). Release 1.1 changes it only through `eco/eco1/rtl.patch`. A further RTL change needs a reason from a report, a review finding or a failing test, and goes in as an ECO of its own.
 
 Closed:
 
-- Interface specification, plan, design review table (with the power-grid review), verification plan and protocol model findings, in `doc/`. Integration notes in `doc/integration.rst`: supply interface and power, clock entry and insertion per corner, port budgets and pins, resets and quiesce, the register-file model, hand-off views, their read-back and what was not checked.
+- Interface specification, plan, design review table (with the power-grid review and the reset-window review), verification plan and protocol model findings, in `doc/`. Integration notes in `doc/integration.rst`: supply interface and power, clock entry and insertion per corner, port budgets and pins, resets and quiesce, the register-file model, hand-off views, their read-back and what was not checked.
 - Full-size RTL of every unit, with `LINE_SLOTS` 48.
 - Testbench of ten runs and reference model; every run passes on the RTL and on the synthesized and final netlists, and coverage (100% of lines and branches) runs in CI.
 - Two Murphi protocol models (`make model`, outside CI), each with broken variants that fail.
 - Constraints for the `func` and `shift` modes and the flow. The flow repairs the scan inputs' hold against a tester edge 15 ps earlier than sign-off's.
 - Flow stages to GDS in the Makefile, each rerun only when its inputs' content changes: synthesis, scan swap, floorplan, power grid, placement with the scan chains stitched, clock tree with its own hooks, global route with a final slew repair, detailed route, a timing ECO by threshold-voltage swaps, fill, final report and GDS. The flow repeats exactly at a pinned thread count.
 - Power grid designed from the drop split by layer (`grid-trial1`): M8 and M9 straps of 2 um every 7.2 um per rail, M7 every 10.752 um, M5 every 2.688 um. The supply interface that the chip must provide (a feed site every 43.2 by 54 um on each rail) is in the integration notes; the drop above it is the chip's.
-- 16 scan chains stitched by placement; the floorplan check in CI follows every chain from port to port, and the scan shift simulation shifts every chain of the final netlist.
-- Own checks in `make signoff`, each seen failing on a bad input (`runs/own-checks.rst`): clock insertion and skew at every corner and mode (`scripts/check_clock.tcl`), SLVT share and macro count (`scripts/check_cells.tcl`), outline, pin sides and ring order (`scripts/check_layout.tcl`), scan shift through every chain (`scripts/scan_shift.sh`), four-state simulation after reset (`scripts/four_state.sh`).
-- Hand-off views of the signed-off database (`make views`) and their read-back at every port with a comparison of model and block (`make views-readback`, `scripts/views/readback_compare.py`), release-1.0.
-- `runs/signoff.csv` holds release-1.0's sign-off figures, written by `signoff run --record` within `make signoff`.
+- 16 scan chains stitched by placement; the floorplan check in CI follows every chain from port to port, and the scan shift simulation shifts every chain of the final netlist of both releases.
+- Own checks in `make signoff`, on both releases, each seen failing on a bad input (`runs/own-checks.rst`): clock insertion and skew at every corner and mode (`scripts/check_clock.tcl`), SLVT share and macro count (`scripts/check_cells.tcl`), outline, pin sides and ring order (`scripts/check_layout.tcl`), scan shift through every chain (`scripts/scan_shift.sh`), four-state simulation after reset (`scripts/four_state.sh`), and for the ECO the cone copy's random check (`scripts/eco/cone_patch.py`).
+- The functional ECO of release 1.1 (`make eco1`, run `eco1` and `release-1.1`).
+- Hand-off views of both releases (`make views`) and their read-back at every port with a comparison of model and block (`make views-readback`, `scripts/views/readback_compare.py`), runs `release-1.0` and `release-1.1`.
+- `runs/signoff.csv` holds the sign-off figures of release 1.0 (run `release-1.0`) and of release 1.1 (run `release-1.1`), written by `signoff run --record` within `make signoff`.
 
 Open:
 
-- The sign-off DRC deck ran on 50 of the die's 247 windows (its own draw, at the release too). Fourteen more draws of the same check (`--seed 1` to `14`) on the release layout passed and covered 200 windows together; 47 windows, 36 of them in the four southern rows around the macro row, were not checked by the deck (`runs/release-1.0.rst`).
+- The sign-off DRC deck ran on 50 of the die's 247 windows in each release run (its own draw). On release 1.1's layout, thirteen more draws of the same check (`--seed`) passed and covered 213 windows together, every window that holds an ECO cell among them; 34 windows, 26 of them in the three southern rows around the macro row, were not checked by the deck on release 1.1 (`runs/release-1.1.rst`). On release 1.0's layout fourteen more draws covered 200 windows.
 - The timing models' latest clock to output is up to 10.7 ps earlier than the block's own at 10 fF (the model leaves out the resistance of the wire from a port buffer to its pin), and their earliest clock to output up to 21.3 ps later at SS and 12.2 ps at FF (one table per edge, from the latest arrival). A top's setup and hold on paths from the outputs need that margin (integration notes, section Read-back).
-- Release 1.0 still opens the ring ingress and the AXI slave for a few cycles after a drained reset of `rst_n` alone; release 1.1 closes that gap and is not signed off yet (section Release 1.1).
-- In the release 1.1 ECO, the 349 scan enable nets are routed again, because an incremental route over release 1.0's wires stopped on SE pins without an access point (DRT-1231). The detailed route takes about 75 minutes at 8 threads, and 138 clock nets were among the nets that the router moved aside (clock insertion and skew at SS rose by 0.4 and 0.1 ps).
-- The figures of `wcb_eco1` in `runs/signoff.csv` come from the first ECO database (run `eco1`), which failed sign-off's port_buffers item. The second database's run passed the record check against them.
-- Release 1.1's clean-checkout release run (`make signoff`, `make views` from the ECO's database, `make views-readback`, `signoff run signoff/wcb_eco1.toml --release`) has not been made, so release 1.1 has no views, no read-back and no targets table yet. The run of the first database was not a clean checkout either: a clone that had built release 1.0 from an empty folder was pulled forward and given the development build's ECO stages.
-- Hold at FF has 6.5 ps to spare on a scan path, and the worst slew is 5.6 ps under its limit (FF). A top that times the block flat may read hold inside the block a few ps worse than the block alone.
+- Release 1.0 opens the ring ingress and the AXI slave for a few cycles after a drained reset of `rst_n` alone. Release 1.1 closes that gap, so a chip should take release 1.1.
+- In the release 1.1 ECO, the 349 scan enable nets are routed again, because an incremental route over release 1.0's wires stopped on SE pins without an access point (DRT-1231). The detailed route took 37 minutes at 12 threads in the release run (58 to 74 minutes at 8 threads before), and clock nets were among the nets that the router moved aside (138 in the first ECO database; clock insertion and skew at SS rose by 0.4 and 0.1 ps).
+- Hold at FF has 6.9 ps to spare on an input path, and the worst slew is 5.4 ps under its limit (FF). A top that times the block flat may read hold inside the block a few ps worse than the block alone.
 - The kit's register-file Liberty carries placeholder power (about 5.9 mW a macro at the workload). Sign-off reads a copy without it (`flow/macro_power_view.tcl`), so that each macro draws the specification's 1.5 mW.
 - Mutant survivors 0, 10, 22 and 106, with reasons in the verification plan (two with no port-visible effect, two affecting performance only).
+- The reset-window tests have known gaps (design review, section Coverage status): the RW-4 test catches its fault in 4 of 6 phases, and the RW-3 test does not check that a flush lost to `presetn` took effect. RW-2 and RW-5 have no test.
+- The ECO's netlist was simulated with unit-delay cell models, not with delays.
 - The flow SDC's multicycle on `scan_en` rests on the tester rule in the interface specification (section Scan); the scan shift testbench asserts that its own stimulus keeps that rule, which is not a proof for the tester.
 - The register-file macros have a typical-only timing view and no layout, so their timing, power and IR figures are estimates.
 - No chip top has read the views; only the read-back sessions have.
@@ -110,7 +120,7 @@ which `.ci/run` calls after it has installed or found the tools. It runs the sig
 
 Outside CI:
 
-- `make signoff` builds release 1.0 to GDS and then the ECO, and runs `signoff` on both configurations with every own check on both (about four hours at 12 threads, of which the ECO's detailed route takes 75 minutes). `SIGNOFF_RECORD=wcb_eco1` writes the ECO's figures to `runs/signoff.csv`.
+- `make signoff` builds release 1.0 to GDS and then the ECO, and runs `signoff` on both configurations with every own check on both (about three hours at 12 threads; the ECO's detailed route takes 37 minutes of it). `SIGNOFF_RECORD=wcb_eco1` writes the ECO's figures to `runs/signoff.csv`.
 - `make eco1` builds only the ECO's database, `make eco1-images` draws it with the new cells marked.
 - `make views` builds the hand-off views from the ECO's final database, and `make views-readback` reads them back as a chip top would and compares each model with the block. `VIEWS_DB=build/flow/results/asap7/wcb/base/6_final.odb` gives release 1.0's views.
 - `signoff run signoff/wcb.toml --release` and `signoff run signoff/wcb_eco1.toml --release` judge the release bars on a built design.
