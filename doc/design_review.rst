@@ -2,7 +2,8 @@ Bali-WCB design review
 ======================
 
 The plan was reviewed twice on paper before design work, and its power
-grid once more after the first routed block. The first review read the requirements
+grid once more after the first routed block. Later reviews read the
+release 1.1 reset change and the release 1.2 spare cells. The first review read the requirements
 and the first plan and worked concrete cases through ordinary operation,
 limits and mode changes, and the budgets. The second review read the plan
 after those fixes. Nothing was simulated, synthesized or placed in either
@@ -382,6 +383,116 @@ not check the snoop, fence acknowledge and B response logic, which the
 change does not touch; the testbench presents each in the first cycle
 after the reset.
 
+Spare-cell review
+-----------------
+
+Release 1.2 adds spare cells to release 1.1's final database. A fifth
+review read the spare-cell plan against the requirements, the floorplan and
+the project's own checks. It ran no flow and worked each case from the
+floorplan's figures and the scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - Spare scan flops with ``CLK``, ``D``, ``SI`` and ``SE`` tied and on
+       no chain make the scan chain trace fail ("flops on no chain") and
+       the clock check fail its count of reached register clock pins in all
+       six sessions, so ``make signoff`` fails while sign-off passes.
+     - high
+     - Both checks count an unused spare flop (every input on a tie net,
+       output unloaded) apart and report the count, and hold a spare with
+       any pin off a tie net to every rule of a flop.
+     - both checks on a copy with one spare's ``SI`` moved to a functional
+       net (must fail), and on releases 1.0 and 1.1 (unchanged)
+   * - S-2
+     - A goal of nets rerouted near the count of tie nets cannot be met,
+       since release 1.1's ECO rerouted 1,056 nets (349 scan enable nets
+       whose wires were removed on purpose for DRT-1231, about 500 moved
+       aside by the router).
+     - medium
+     - The goal comes from release 1.1's measured breakdown, at most 2% of
+       the nets, and the run record counts each class.
+     - sign-off goals; the ECO's summary counts the classes
+   * - S-3
+     - A 25 um grid cannot give a 25 um reach. A cell at a square's centre
+       is 25 um from four grid points, and 26 to 28 um from a real group
+       spread over filler sites. The bank-mux cells at the south end of a
+       macro channel are about 30 um from any group north of the 28 um tall
+       macros.
+     - medium
+     - A grid of about 20 um, a group at the south end of each gap between
+       macro pairs and of the west clock strip, groups in the channels, and
+       the reach measured for each kind.
+     - the spare check's reach for each kind
+   * - S-4
+     - An SLVT spare saves about 3.6 ps at SS, less than the 9 to 29 ps of
+       the detour to reach it.
+     - low
+     - No SLVT spares.
+     - the spare check (LVT only)
+
+Where the built plan departs from the one reviewed above, a sixth review
+read the departures against the requirements and the floorplan, and
+measured the reach of every kind on the ECO's first placed database, with
+the strip and back-gap groups at their south end. It did not read the
+routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SD-1
+     - Full 13-cell groups in the five channels at half the macro height,
+       not small groups. Without them a channel site is up to 30.5 um from
+       any group. The channels are 23% to 78% full, with at least 37.7 um2
+       free for a 1.92 um2 group.
+     - sound
+     - None. The tie nets are routed among the macro pins, so the routed
+       record counts the rerouted nets and the macro paths' slack.
+     - the spare check's reach, the ECO's summary and sign-off slack
+   * - SD-2
+     - 13 cells a group, 780 in all, so the cells-added goal is 858. The
+       first configuration had no goal on the size of the change.
+     - sound
+     - Goals on cells added (858), removed (0), moved (0) and nets
+       rerouted (1,262, 2% of 63,118).
+     - sign-off goals
+   * - SD-3
+     - A 10 by 5 grid at 17.80 by 17.87 um, not about 20 um. A 9 by 5 grid
+       would save 65 cells and leave no margin in the west strip.
+     - sound
+     - None.
+     - the spare check's reach
+   * - SD-4
+     - The first placement tied only pins of signal type SIGNAL, so the 180
+       ``CLK`` pins of the spare flops and clock gates (type CLOCK) floated,
+       and the configuration allowed them as undriven.
+     - high
+     - Every input other than a supply pin goes to its group's tie net,
+       and the allowance is removed.
+     - sign-off structure with no allowance; the spare check's ties
+   * - SD-5
+     - The strip and back-gap groups at their south end are up to 24.3 um
+       from a row site before legalization, and the measured worst cell
+       was 24.92 um from a NOR2. A group spread like the widest one
+       (4.84 um) would put cells beyond 25 um.
+     - medium
+     - These groups sit at half the macro height, like the channel groups
+       (at most 18.3 um from a row site).
+     - the spare check's reach
+
 Coverage status
 ---------------
 
@@ -487,16 +598,23 @@ run passed on the current RTL in the sign-off's bench check (run
        sets ``QUIESCE`` right after ``rst_n`` did not catch that copy, the
        clear-and-set and ``presetn`` subcases did
    * - RW-2
-     - specification
-     - no test
+     - ``+test=resets`` (release 1.2)
+     - passes on release 1.1's RTL; a copy whose counter snapshots survive
+       ``presetn`` fails (the first read returned 17, expected 0)
    * - RW-3
      - ``+test=resets``
-     - passes on the ECO's RTL; a copy without the fix fails (16 lines left
-       twice). A flush lost to ``presetn`` is not checked
+     - passes on release 1.1's RTL; a copy without the fix fails (16 lines
+       left twice). The release 1.2 case for a flush lost to ``presetn``
+       fails on that copy too (four lines closed by the lost flush). It
+       stops ``clk`` to lose the word, and a ``presetn`` inside the
+       ``FLUSH`` write's own access is not tested
    * - RW-4
      - ``+test=resets``
-     - passes on the ECO's RTL; a copy without the fix fails in 4 of the 6
-       phases, since ``STATUS`` is read every 3 ``pclk`` cycles
+     - passes on release 1.1's RTL; a copy without the fix fails in 4 of
+       the 6 phases with ``STATUS`` read every 3 ``pclk`` cycles, and in all
+       6 phases from both starts with the release 1.2 back-to-back reads
    * - RW-5
-     - specification
-     - no test
+     - ``+test=resets`` (release 1.2)
+     - passes on release 1.1's RTL; a copy in which a short ``rst_n``
+       opens the ports without a ``CTRL`` write fails (5 mismatches), and
+       so does a copy in which that write sends no word (3 mismatches)

@@ -447,6 +447,24 @@ macros, such as the path from a macro read to the egress registers, is
 therefore an estimate, and so is the power of the macro row, which takes
 each macro at the specification's 1.5 mW.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries 60 groups of spare cells for metal-only
+changes, 780 cells in all (Bali-WCB plan, section Spare cells). Each group
+holds two scan flops, a clock gate, NAND2, NOR2, AOI22, OAI22 and XOR2
+gates, two inverters and a buffer, all LVT, with its own TIEHI and TIELO.
+Every spare input is tied, every spare output is open, and the spare flops
+are on no scan chain and their clock pins rest low. The spares draw only
+leakage, add no pin and no timing arc, and appear in ``wcb.v`` as cells
+named ``spare_*`` whose outputs drive nothing. A chip's LVS sees them as
+ordinary cells.
+
+A later metal-only release keeps release 1.2's base layers: the same cells
+in the same places, fill included. Its GDS differs from release 1.2's only
+in the metal and via layers, so the chip's base masks stay as they are. Its
+views change where the change reaches a port.
+
 Hand-off views
 --------------
 

@@ -1017,6 +1017,150 @@ an extraction in the same session, because extraction drops the router's
 patches. Buffer insertion with an incremental detailed route was tried and
 left out (run ``full-r2``), since the router broke nets.
 
+Spare cells
+-----------
+
+Release 1.2 carries spare gates, flops and clock gates over the whole core,
+so that a fix found after tape-out can be made in the metal layers alone.
+They are added to release 1.1's final database as a placement ECO
+(``flow/eco2_layout.tcl``), into filler sites only, with every cell of
+release 1.1 held in place. Every cell that the ECO adds has a name that
+starts with ``spare_``. A group is ``spare_g<NN>``, its cells are
+``spare_g<NN>_<kind>``, and the fill pieces cut to refill the rows around
+the spares are ``spare_fill_<n>``. Release 1.2's base layers are the base of
+every later metal-only release.
+
+Group
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 12 40
+
+   * - kind
+     - cell
+     - per group
+     - inputs tied to
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - low (``CLK``, ``D``, ``SI``, ``SE``)
+   * - clock gate
+     - ``ICGx1_ASAP7_75t_L``
+     - 1
+     - low (``CLK``, ``ENA``, ``SE``)
+   * - NAND2, AOI22
+     - ``NAND2x1``, ``AOI22x1`` (LVT)
+     - 1 each
+     - low
+   * - NOR2, OAI22, XOR2
+     - ``NOR2x1``, ``OAI22x1``, ``XOR2x1`` (LVT)
+     - 1 each
+     - high
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - high
+   * - buffer
+     - ``BUFx4f_ASAP7_75t_L``
+     - 1
+     - high
+   * - ties
+     - ``TIEHIx1``, ``TIELOx1`` (LVT)
+     - 1 each
+     - drive the group's nets ``spare_g<NN>_hi`` and ``spare_g<NN>_lo``
+
+A group is 13 cells and 1.92 um2. The mix is drawn from release 1.1's final
+netlist and from the change that release 1.1 made:
+
+- The flops are the block's own scan flop, so a spare can join a chain.
+  Release 1.1's change added three registers.
+- NAND2 is the most common gate of the netlist (7,763 cells). NOR2 gives
+  the OR forms (1,040 NOR2, 1,372 OR3, 494 OR2).
+- AOI22 and OAI22, with an inverter, give the two-level AND-OR and OR-AND
+  forms that make up most of the logic (5,092 OA21, 3,750 OA211, 3,072
+  AO21) and most of release 1.1's change (20 AND2, 9 OR3, 6 OA22, 4 AO21).
+- XOR2 covers compares and parity (2,062 XNOR2 and 1,192 XOR2), and gives
+  XNOR2 with an inverter.
+- The buffer may drive 184 fF at SS, far more than a 50 um net, and the
+  two inverters also serve as a delay pair for a hold fix.
+
+Every spare is LVT, the block's primary flavour. An SLVT spare saves about
+3.6 ps at SS, less than the 9 to 29 ps of the detour to reach it.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+A spare helps only if it is close to the logic that a fix touches. We aim
+for every standard cell of the block to lie within 25 um (Manhattan,
+centre to centre) of a spare of every kind, and place the groups from the
+floorplan:
+
+- The rows north of the macro row, 177.98 by 89.34 um from y = 32.16 um,
+  get a grid of 10 by 5 groups at 17.80 by 17.87 um. A cell there is at
+  most 17.8 um from a grid point.
+- In the macro row, each of the five channels between a pair's pin edges
+  (6 um of rows), the four gaps between pair backs (4.6 um) and the west
+  clock strip (6 um) gets a group at half the macro height. A cell at the
+  south end of a channel is about 45 um from the nearest grid group. The
+  east end, 2 um wide, has no rows.
+
+That makes 60 groups and 780 cells (1.26% of release 1.1's 61,861), 50 in
+the grid and 10 in the macro row. A cell north of the macro row is at most
+17.83 um from a grid point, and a cell in the macro row at most 18.3 um
+from its gap's group point. The legalizer moves each group's cells into the
+nearest free sites, about 5 um from the group's point at most, so every
+cell should lie within about 23 um of each kind. Each macro-row group is a
+full group. A smaller one would leave the gap's cells beyond 25 um of the
+kinds that it lacks, and even the fullest channel has about 38 um2 free.
+Groups at the south end of the strip and the back gaps, as first planned,
+left 0.08 um of the reach on a trial placement, so they sit at half the
+macro height like the channel groups. The spare check measures the reach of
+every kind on the ECO's database.
+
+Ties and clock
+~~~~~~~~~~~~~~
+
+Every input of a spare is on its group's tie nets, none floating and none
+on a supply rail, and every output is left open. A spare flop's clock pin
+rests low, so the clock tree keeps its sinks and draws no more power, and
+the spare flops are on no scan chain. The scan chain trace and the clock
+check count such an unused spare flop apart, and report the count. A spare
+with any pin off a tie net is held to every rule of a flop.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change reconnects spares and keeps the base layers, so every
+pin of every spare, outputs included, must have access points in the
+router's pin access on release 1.2's database.
+
+- Gate. Its inputs are taken off the tie net onto the functional nets, and
+  its output drives the new load. An input that the function does not use
+  goes to the tie net that makes it neutral, which is high for a NAND2 input
+  or the second input of an AND term and low for a NOR2 input or the second
+  input of an OR term. A whole unused term goes low on an AOI22 and high on
+  an OAI22. Both tie nets are in the group.
+- Flop. ``D`` goes to the new logic and ``CLK`` moves to the nearest clock
+  leaf net of the right clock, whose insertion, skew and hold are then
+  timed again. To keep the design scan-testable the flop is stitched into
+  the chain of its band. ``SI`` goes to the previous flop's ``QN`` and the
+  next flop's ``SI`` to this one's ``QN`` (the chains invert), and ``SE``
+  goes to the scan enable net. The scan chain trace must then find the flop
+  on its chain.
+- Clock gate. ``CLK`` goes to a leaf net, ``ENA`` to the enable and ``SE``
+  to the scan enable net, so the gate is open in shift, and ``GCLK`` drives
+  the new flops. At ``ICGx1`` it can drive a few flops, not a bank of 23 to
+  38 like the block's ``ICGx2`` gates.
+- Buffer and inverters. They repair a slew or a hold miss, or drive a net
+  that a change lengthens.
+
+The ECO's own limits are at most 858 cells added (the planned count plus
+10%), none removed or moved, and at most 2% of the nets rerouted. Release
+1.1's ECO rerouted 1,056 nets, of which 349 were scan enable nets whose
+wires were removed on purpose and about 500 were moved aside by the router,
+so a count near the number of tie nets cannot be met.
+
 Timing budgets
 --------------
 

@@ -184,6 +184,64 @@ Runs
        followed by a lone MMIO store that must leave 128 to 138 cycles
        after acceptance.
 
+Reset-window cases
+~~~~~~~~~~~~~~~~~~
+
+Releases 1.1 and 1.2 add cases to ``+test=resets`` through patches to a
+copy of the testbench and the model (``eco/eco1/bench.patch``, then
+``eco/eco2/bench.patch``), so release 1.0's testbench stays as it is. Each
+case is named by its row in the design review, section Reset-window
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - case
+     - release
+     - what the bench does and checks
+   * - RW-0
+     - 1.1
+     - ``rst_n`` alone with and without ``QUIESCE``, both resets, and
+       ``presetn`` in each cycle of a transfer. ``ring_in_ready`` and
+       ``s_axi_awready`` stay low until the configuration word has loaded,
+       and rise within 4 ``pclk`` plus 8 ``clk`` cycles of the later reset
+       with ``QUIESCE`` clear.
+   * - RW-1
+     - 1.1
+     - ``QUIESCE`` cleared and set again 0 to 3 ``pclk`` cycles apart, and
+       set right after ``presetn`` alone, with lines held at both egress
+       ports. ``STATUS.IDLE`` never reads 1 while stores are buffered.
+   * - RW-2
+     - 1.2
+     - ``presetn`` alone at minimum length in four phases, with a stray
+       acknowledge and a stray B every 11 cycles. ``STRAY_ACK`` or
+       ``STRAY_B`` is read 14 times back to back from the first cycle after
+       the reset. The first read returns 0, no 0 follows a nonzero read, a
+       value never exceeds the model's count, and reads from 12 ``pclk``
+       cycles after the reset are at most 16 ``pclk`` cycles old.
+   * - RW-3
+     - 1.1, 1.2
+     - ``FLUSH`` written while four cores merge, then ``presetn`` alone 0
+       to 3.5 ``pclk`` cycles later, and no line leaves twice (1.1). With
+       ``clk`` stopped, ``FLUSH`` written and then lost to ``presetn``
+       alone: ``CTRL`` reads 0 and ``STATUS`` 0x6, no line leaves in the
+       300 cycles after ``clk`` restarts, and ``FLUSH`` written again closes
+       each line once. The case runs with the request toggle in both
+       states (1.2).
+   * - RW-4
+     - 1.1, 1.2
+     - Both resets with ``presetn`` last in six phases. ``CFG_PENDING``
+       falls once, at most 3 ``pclk`` cycles after the ports follow the
+       word. In 1.2 the six phases run twice more with ``STATUS`` read back
+       to back, starting 3 and 4 ``pclk`` cycles after ``presetn``.
+   * - RW-5
+     - 1.2
+     - ``rst_n`` of 3 ``clk`` cycles between two ``pclk`` edges, with every
+       port kept busy. The ports stay closed and ``STATUS`` reads 0x4 for
+       12 reads, and a write of ``CTRL`` then opens both ports within 3
+       ``pclk`` plus 5 ``clk`` cycles of its access.
+
 Figures
 -------
 

@@ -405,3 +405,56 @@ release 1.0's final netlist and the ECO's synthesis, failed::
 with exit 1. The check does not look at port buffers: the first ECO
 database wired six input ports to new cells ahead of their buffers, which
 sign-off's electrical check found (run ``eco1``).
+
+Spare cells
+-----------
+
+Release 1.2 adds 60 groups of tied-off spare cells. The scan chain trace,
+the clock check and the cell check count an unused spare flop (every input
+on a net that a TIEHI or TIELO drives, output open) apart and report the
+count, and hold a spare with any pin off a tie net to every rule of a flop.
+``scripts/check_spares.tcl`` checks the spares themselves. The bad inputs
+were copies of release 1.1's final database and netlist with 61 spare
+groups (785 cells) added by a scratch script, each broken as listed, in a
+scratch folder outside the repository.
+
+With the spares and the scripts as they were before, the clock check failed
+in all six sessions and the trace failed::
+
+    12579 register and macro clock pins reached by a clock, the design has 12679 register and 20 macro clock pins
+    FAIL: 120 of 12679 flops on no chain (first spare_g00_flop0, ...)
+
+With the changed scripts every check passed on that copy, with ``NOTE 120
+unused spare flops and 60 unused spare clock gates counted apart`` and
+``12559 on traced chains, 120 unused spare flops counted apart``. The bad
+inputs:
+
+- ``SI`` of ``spare_g05_flop0`` moved to a functional net. The clock check
+  failed in all six sessions ("12579 ... reached by a clock, the design has
+  12560 register and 20 macro clock pins") and the trace failed ("FAIL: 1 of
+  12679 flops on no chain (first spare_g05_flop0)").
+- A spare clock gate's ``CLK`` moved to a functional net. The clock check
+  failed its new clock-gate rule in all six sessions ("96 clock gate clock
+  pins reached by a clock, the design has 97 clock gates").
+- A spare flop's ``CLK`` moved onto a clock leaf net. The clock check
+  counted it as a sink and failed for the missing parasitics of the changed
+  leaf, and the trace failed on the flop.
+- One spare input left floating. The spare check failed: "FAIL ties:
+  spare_g07_nand0/B is floating".
+- The channel group ``spare_g51`` removed. The spare check failed its count
+  and its reach, with 465 cell and kind pairs beyond 25 um ("50 cells beyond
+  25.0 um from every flop spare, worst 30.38 um at _068960_"). With an
+  interior group removed only the count failed, since the neighbouring
+  groups still reached every cell within 19.93 um.
+- A used SLVT spare with the SLVT limit set just under the share. The cell
+  check failed ("SLVT 4839 of 61863 counted cells, 7.82% (limit 7.8%)"); the
+  script as it was passed that copy at 7.72%, since it counted the unused
+  spares into the total.
+
+On releases 1.0 and 1.1 the changed checks print the same figures as before
+and a count of 0 spares. The spare check judges pin access with the
+router's ``pin_access`` on the whole block, with each open spare pin on a
+scratch net in memory, because the router gives unconnected pins no access
+point. It shows that each pin has an access point with the cells as placed,
+not that a route to it fits among the existing wires. It checks the low tie
+of the flops and clock gates, not the planned tie level of each gate.

@@ -46,6 +46,83 @@ if { $block == "NULL" } {
   exit 1
 }
 
+# UNUSED SPARES
+# A logic cell with every input on a net that only tie cells drive and every
+# output open is an unused spare, and a tie cell that feeds only such cells
+# is one of their ties. They are counted apart from the share, so that spare
+# cells cannot dilute it. A spare with any other connection is an ordinary
+# cell.
+set ties {}
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW} } {
+    lappend ties $inst
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getIoType] == "OUTPUT" && [$iterm getNet] != "NULL" } {
+        dict set tie_nets [$iterm getNet] 1
+      }
+    }
+  }
+}
+foreach net [dict keys $tie_nets] {
+  set tied [expr { [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] == 0 }]
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" &&
+         [[[$iterm getInst] getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW} } {
+      set tied 0
+    }
+  }
+  if { !$tied } {
+    dict unset tie_nets $net
+  }
+}
+proc unused_spare { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    } elseif { [$iterm getIoType] == "OUTPUT" } {
+      if { $net != "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+        return 0
+      }
+    } elseif { $net == "NULL" || ![dict exists $::tie_nets $net] } {
+      return 0
+    }
+  }
+  return 1
+}
+set spares {}
+dict for {net -} $tie_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm getIoType] == "INPUT" && [[$inst getMaster] getType] == "CORE" && [unused_spare $inst] } {
+      dict set spares $inst 1
+    }
+  }
+}
+set spare_ties 0
+foreach inst $ties {
+  set loads 0
+  set feeds_spares 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm getIoType] != "OUTPUT" || $net == "NULL" } {
+      continue
+    }
+    set feeds_spares [expr { $feeds_spares && [llength [$net getBTerms]] == 0 }]
+    foreach load [$net getITerms] {
+      if { $load != $iterm } {
+        incr loads
+        set feeds_spares [expr { $feeds_spares && [dict exists $spares [$load getInst]] }]
+      }
+    }
+  }
+  if { $loads > 0 && $feeds_spares } {
+    dict set spares $inst 1
+    incr spare_ties
+  }
+}
+
 # THRESHOLD VOLTAGES
 set types {}
 set flavours {}
@@ -61,7 +138,7 @@ foreach inst [$block getInsts] {
     dict lappend macros $name [string map {/ . \\ {}} [$inst getName]]
     continue
   }
-  if { $type ni $counted_types } {
+  if { $type ni $counted_types || [dict exists $spares $inst] } {
     continue
   }
   incr counted
@@ -77,6 +154,7 @@ foreach inst [$block getInsts] {
 puts "instances by LEF class: [join [lmap {type count} $types { list $type $count }] {, }]"
 puts "counted ([join $counted_types {, }]): $counted;\
   [join [lmap {flavour count} $flavours { list $flavour $count }] {, }]"
+puts "unused spares counted apart: [expr { [dict size $spares] - $spare_ties }] cells and $spare_ties tie cells"
 set slvt [expr { [dict exists $flavours SL] ? [dict get $flavours SL] : 0 }]
 if { $counted == 0 } {
   fail "no logic cells counted"

@@ -114,19 +114,67 @@ if { [env_value CLOCK_CHECK_RUN] != "" } {
   proc pin_master { pin } {
     return [get_property [get_cells -of_objects $pin] ref_name]
   }
+  # Unused spares: every input on a net that only a tie cell drives and the
+  # output open or without a load. Any other connection makes the spare an
+  # ordinary register or clock gate.
+  proc unused_spare { inst } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { [$iterm getIoType] == "OUTPUT" } {
+        if { $net != "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+          return 0
+        }
+        continue
+      }
+      if { $net == "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0 } {
+        return 0
+      }
+      set drivers 0
+      foreach pin [$net getITerms] {
+        if { [$pin getIoType] == "OUTPUT" } {
+          if { [[[$pin getInst] getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW} } {
+            return 0
+          }
+          incr drivers
+        }
+      }
+      if { $drivers == 0 } {
+        return 0
+      }
+    }
+    return 1
+  }
   set register_total 0
   set macro_total 0
+  set gate_total 0
+  set spare_registers 0
+  set spare_gates 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if { [regexp {^(SDF|DFF)} $master] } {
-      incr register_total
+      if { [unused_spare $inst] } {
+        incr spare_registers
+      } else {
+        incr register_total
+      }
+    } elseif { [regexp {^ICG} $master] } {
+      if { [unused_spare $inst] } {
+        incr spare_gates
+      } else {
+        incr gate_total
+      }
     } elseif { $master == $macro_master } {
       incr macro_total [llength $macro_clock_pins]
     }
   }
+  puts "NOTE $spare_registers unused spare flops and $spare_gates unused spare clock gates counted apart"
   set sinks {}
   set tree {}
   set clock_of {}
+  set gates_reached {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
     dict set sinks $name {}
@@ -147,6 +195,8 @@ if { [env_value CLOCK_CHECK_RUN] != "" } {
            ($master == $macro_master && $port in $macro_clock_pins) } {
         dict lappend sinks $name $pin
         dict set clock_of [get_full_name $pin] $name
+      } elseif { [regexp {^ICG} $master] && $port == "CLK" } {
+        dict set gates_reached [get_full_name $pin] $name
       }
     }
   }
@@ -176,6 +226,10 @@ if { [env_value CLOCK_CHECK_RUN] != "" } {
   if { $reached != $register_total + $macro_total } {
     error_line "$reached register and macro clock pins reached by a clock, the design has\
       $register_total register and $macro_total macro clock pins"
+  }
+  if { [dict size $gates_reached] != $gate_total } {
+    error_line "[dict size $gates_reached] clock gate clock pins reached by a clock, the design has\
+      $gate_total clock gates"
   }
 
   # ARRIVALS

@@ -16,6 +16,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(HI|LO)")
 FIRST_STAGE = re.compile(r"(sync|release)_stage1")
 
 TOKEN = re.compile(
@@ -136,6 +137,30 @@ def is_output(cell, pin):
 
 def repeater(cell):
     return cell == "assign" or BUFFER.match(cell) or INVERTER.match(cell)
+
+
+# Unused spare flops: every input on a net that a tie cell drives, and the
+# output open or on a net without a load. A spare with any other connection
+# is held to the rules of every flop.
+def unused_spares(netlist):
+    spares = set()
+    for name, cell in netlist.cells.items():
+        if not FLOP.match(cell):
+            continue
+        inputs = {"CLK", "D", "SE", "SI"} if SCAN_FLOP.match(cell) else {"CLK", "D"}
+        pins = netlist.pins[name]
+        if not inputs <= set(pins):
+            continue
+        tied = True
+        for pin, net in pins.items():
+            if is_output(cell, pin):
+                tied = tied and not netlist.loads.get(net) and net not in netlist.outputs
+            else:
+                driver = netlist.driver.get(net)
+                tied = tied and driver is not None and bool(TIE.match(netlist.cells[driver[0]]))
+        if tied:
+            spares.add(name)
+    return spares
 
 
 # Scan inputs and scan_out ports reached from net through repeaters.
@@ -261,7 +286,8 @@ def trace(netlist):
 
     # COVERAGE AND BALANCE
     all_flops = [name for name, cell in netlist.cells.items() if FLOP.match(cell)]
-    missing = [name for name in all_flops if name not in on_chain]
+    spares = unused_spares(netlist)
+    missing = [name for name in all_flops if name not in on_chain and name not in spares]
     if missing:
         failures.append(f"FAIL: {len(missing)} of {len(all_flops)} flops on no chain "
                         f"(first {', '.join(missing[:3])})")
@@ -295,7 +321,8 @@ def main():
             flops = entry["flops"]
             print(f"{chain:<6} {entry['clock']:<6} {len(flops):>6} {entry['invert']:>6}  {flops[0]:<50} {flops[-1]}")
             handle.write(f"+length{chain}={len(flops)} +invert{chain}={entry['invert']}\n")
-    print(f"{flop_count} flops in the netlist, {sum(len(c['flops']) for c in chains if c)} on traced chains")
+    print(f"{flop_count} flops in the netlist, {sum(len(c['flops']) for c in chains if c)} on traced chains, "
+          f"{len(unused_spares(netlist))} unused spare flops counted apart")
     for line in failures:
         print(line)
     return 1 if failures else 0

@@ -4,7 +4,16 @@ Bali-WCB is the posted-write ordering and merge buffer at an I/O ring stop of a 
 
 ![Routed design, run release-1.0](runs/release-1.0_routing.png)
 
-The picture is release 1.0's layout. Release 1.1 adds 74 cells to it (`runs/eco1_cells.png`).
+The picture is release 1.0's layout. Release 1.1 adds 74 cells to it (`runs/eco1_cells.png`), and release 1.2 adds 60 groups of spare cells (`runs/eco2_spares.png`).
+
+## Release 1.2, in progress
+
+Release 1.2 adds spare cells for metal-only changes to release 1.1's final database and closes the reset-window tests that release 1.1 left open. The function does not change: release 1.2 ships release 1.1's RTL. It is not signed off.  The development build has no routed spare-cell database yet: its detailed route stopped twice on DRT-1231 (run `eco2`), and no sign-off run has judged release 1.2.
+
+- `make eco2` places 60 groups of 13 tied-off spare cells (780 cells, all LVT: two scan flops, a clock gate, NAND2, NOR2, AOI22, OAI22, XOR2, two inverters, a buffer, a TIEHI and a TIELO) into filler sites of release 1.1's final database with every start cell held, routes the 120 tie nets incrementally, puts the fill back around the spares, extracts and writes the GDS (`flow/eco2_layout.tcl`). The plan (section Spare cells) derives the groups from the floorplan, and the design review (section Spare-cell review) lists the findings on it.
+- `signoff/wcb_eco2.toml` judges it with the locked limits, equivalence against release 1.1's resynthesized patched RTL, a `[frozen]` table against release 1.1's database that keeps ports, pins, pin order, outline, placement, clock tree and logic with `spare_*` excepted, and goals on the size of the change (at most 858 cells added, none removed or moved, at most 1,262 nets rerouted).
+- `scripts/check_spares.tcl` checks the count and kinds, the reach of every kind (each standard cell within 25 um of a spare of each kind), the ties, the open outputs and the router's pin access of every spare pin. The scan chain trace, the clock check and the cell check count unused spare flops apart and hold a used one to every rule of a flop (`runs/own-checks.rst`).
+- `eco/eco2/bench.patch` adds the RW-2, RW-3, RW-4 and RW-5 cases to `+test=resets` on top of release 1.1's patches. Each was seen failing on a copy of the RTL that breaks its outcome, and the bench, 27 of 30 and 19 of 20 mutants and 100% line and branch coverage pass on release 1.2's testbench (run `eco2`).
 
 ## Release 1.1
 
