@@ -618,3 +618,23 @@ run passed on the current RTL in the sign-off's bench check (run
      - passes on release 1.1's RTL; a copy in which a short ``rst_n``
        opens the ports without a ``CTRL`` write fails (5 mismatches), and
        so does a copy in which that write sends no word (3 mismatches)
+   * - S-1
+     - scan chain trace, clock check
+     - pass on release 1.2's development database with 120 unused spare
+       flops and 60 spare clock gates counted apart (run ``eco2``); a copy
+       with one spare's ``SI`` on a functional net fails both, and the
+       figures of releases 1.0 and 1.1 are unchanged
+   * - S-2
+     - sign-off goals, the ECO's summary
+     - 1,034 nets rerouted by the stage's count (120 tie, 278 scan enable,
+       2 after DRT-1231, 634 moved aside), against 1,262
+   * - S-3
+     - spare check
+     - every cell within 19.93 um of every kind on the routed database
+   * - S-4
+     - spare check
+     - every spare is LVT
+   * - SD-1 to SD-5
+     - spare check, sign-off structure and goals
+     - SD-4 and SD-5 fixed in the stage; the spare check and sign-off's
+       structure check pass with no allowance (run ``eco2``)

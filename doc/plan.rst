@@ -1155,6 +1155,10 @@ router's pin access on release 1.2's database.
 - Buffer and inverters. They repair a slew or a hold miss, or drive a net
   that a change lengthens.
 
+The spares and the fill pieces around them take the place of filler and
+decap cells. Decaps are not put back, so about 1.7% of the decap area goes
+(run ``eco2``: 506 decap cells, 117 um2).
+
 The ECO's own limits are at most 858 cells added (the planned count plus
 10%), none removed or moved, and at most 2% of the nets rerouted. Release
 1.1's ECO rerouted 1,056 nets, of which 349 were scan enable nets whose

@@ -166,6 +166,18 @@ with extracted parasitics, over both modes and all corners.
      - 0 in the router; deck passes on 50 of 247 windows (213 together
        with thirteen more draws, all 0)
      - 61,861 counted, 9,589 um2; 74 added, 50 removed, 1,056 nets rerouted
+   * - ``eco2``
+     - release 1.1's, bench with ``eco/eco2/bench.patch``
+     - spare-cell ECO on release 1.1's final database in the development
+       build, GDS; ``signoff run`` SIGNOFF PASS, own checks pass; no clean
+       checkout, views or release bars
+     - +5.5
+     - 0
+     - +6.7 at FF
+     - 0
+     - 0 in the router; deck passes on its draw
+     - 61,861 counted and 780 spares, 9,704 um2; 780 added, 1,133 nets
+       rerouted
 
 Power-grid trials, drop estimates on ``full-r2``'s placement and power
 (sign-off read 38.0 mV on ``VSS`` and 26.1 mV on ``VDD`` for that run):
@@ -226,7 +238,7 @@ Sign-off runs with ``--only`` on the RTL:
 Each run that decided something has a record of its own under its name
 (synth-s64, place-r2, place-r6, cts-trial1, cts-trial2, full-r1,
 cts-trial3, full-r2, bench-mutants, grid-trial1, full-r3, full-r4,
-release-1.0, eco1, release-1.1), and own-checks lists the
+release-1.0, eco1, release-1.1, eco2), and own-checks lists the
 bad inputs on which each own check was seen to fail. ``layout.png`` and
 ``place_congestion.png`` are from place-r6; ``full-r2_*.png`` are the final
 report's pictures of full-r2, scaled down with ImageMagick. ``signoff.csv``
@@ -245,3 +257,7 @@ and the group at the west edge (``make eco1-images``, ``flow/eco1_image.tcl``).
 The ``wcb_eco1`` rows of ``signoff.csv`` are the figures that ``--record``
 wrote for the ECO's database within ``make signoff`` of run
 ``release-1.1``.
+``eco2_spares.png`` shows release 1.2's development database with its 780
+spare cells in green (``make eco2-images``, ``flow/eco1_image.tcl``), scaled
+down with ImageMagick. The ``wcb_eco2`` rows of ``signoff.csv`` are the
+figures that ``--record`` wrote for that database in run ``eco2``.

@@ -35,3 +35,21 @@ wcb_eco1,setup_slack_ns,0.005173
 wcb_eco1,synth_cells,58481
 wcb_eco1,timed_endpoints,54702
 wcb_eco1,wire_length_um,437236
+wcb_eco2,bench_close_to_beat_cycles,4
+wcb_eco2,bench_merge_gbps,34.13
+wcb_eco2,bench_release_gbps,34.13
+wcb_eco2,bench_snoop_hit_cycles,3
+wcb_eco2,bench_snoop_miss_cycles,3
+wcb_eco2,cell_area_um2,9704.14
+wcb_eco2,core_area_um2,21240.6
+wcb_eco2,die_area_um2,22931
+wcb_eco2,excepted_endpoints,428
+wcb_eco2,exceptions,10
+wcb_eco2,hold_slack_ns,0.006689
+wcb_eco2,max_delays_ns,3.7
+wcb_eco2,period_ns,0.9375
+wcb_eco2,power_mw,47.5052
+wcb_eco2,setup_slack_ns,0.005503
+wcb_eco2,synth_cells,58481
+wcb_eco2,timed_endpoints,54702
+wcb_eco2,wire_length_um,437903

@@ -8,12 +8,26 @@ The picture is release 1.0's layout. Release 1.1 adds 74 cells to it (`runs/eco1
 
 ## Release 1.2, in progress
 
-Release 1.2 adds spare cells for metal-only changes to release 1.1's final database and closes the reset-window tests that release 1.1 left open. The function does not change: release 1.2 ships release 1.1's RTL. It is not signed off.  The development build has no routed spare-cell database yet: its detailed route stopped twice on DRT-1231 (run `eco2`), and no sign-off run has judged release 1.2.
+Release 1.2 adds spare cells for metal-only changes to release 1.1's final database and closes the reset-window tests that release 1.1 left open. The function does not change: release 1.2 ships release 1.1's RTL. It is not signed off.  In the development build (run `eco2`, `runs/eco2.rst`) the spare-cell database gives **SIGNOFF PASS** with `signoff/wcb_eco2.toml` and passes every own check, but no clean-checkout run has built it, and no views, read-back or release bars have been made from it. Until that release run, release 1.1 stays the release to use.
 
 - `make eco2` places 60 groups of 13 tied-off spare cells (780 cells, all LVT: two scan flops, a clock gate, NAND2, NOR2, AOI22, OAI22, XOR2, two inverters, a buffer, a TIEHI and a TIELO) into filler sites of release 1.1's final database with every start cell held, routes the 120 tie nets incrementally, puts the fill back around the spares, extracts and writes the GDS (`flow/eco2_layout.tcl`). The plan (section Spare cells) derives the groups from the floorplan, and the design review (section Spare-cell review) lists the findings on it.
 - `signoff/wcb_eco2.toml` judges it with the locked limits, equivalence against release 1.1's resynthesized patched RTL, a `[frozen]` table against release 1.1's database that keeps ports, pins, pin order, outline, placement, clock tree and logic with `spare_*` excepted, and goals on the size of the change (at most 858 cells added, none removed or moved, at most 1,262 nets rerouted).
 - `scripts/check_spares.tcl` checks the count and kinds, the reach of every kind (each standard cell within 25 um of a spare of each kind), the ties, the open outputs and the router's pin access of every spare pin. The scan chain trace, the clock check and the cell check count unused spare flops apart and hold a used one to every rule of a flop (`runs/own-checks.rst`).
+- The detailed route stopped twice on DRT-1231 at SI pins of unchanged CAM flops next to spare groups. The stage stops on that error, and the Makefile runs it again with the named nets' wires removed (`flow/eco2_access_nets.txt` holds the two found so far), since a second route in the same session stalled at 1,335 violations.
 - `eco/eco2/bench.patch` adds the RW-2, RW-3, RW-4 and RW-5 cases to `+test=resets` on top of release 1.1's patches. Each was seen failing on a copy of the RTL that breaks its outcome, and the bench, 27 of 30 and 19 of 20 mutants and 100% line and branch coverage pass on release 1.2's testbench (run `eco2`).
+
+| figure (run `eco2`, development build) | release 1.2 | release 1.1 (run `release-1.1`) |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 29 checks, every own check passes | SIGNOFF PASS, with and without the release bars |
+| spares | 60 groups, 780 cells; every standard cell within 19.93 um of a spare of every kind; 2,460 of 2,460 spare pins with access points | none |
+| size of the change | 780 cells added (at most 858), none removed or moved, 1,133 nets rerouted (at most 1,262) | 74 added, 50 removed, 1,056 nets rerouted |
+| setup at SS | +5.5 ps | +5.2 ps |
+| hold at FF | +6.7 ps | +6.9 ps |
+| worst slew (FF) | 314.1 ps | 314.6 ps |
+| IR drop VSS, VDD | 1.35%, 1.41% | 1.35%, 1.41% |
+| power at the workload | 47.51 mW | 47.50 mW |
+| `clk` insertion and skew at SS | 278.9 and 55.1 ps | 279.1 and 55.4 ps |
+| cell area | 9,704.1 um2 | 9,588.7 um2 |
 
 ## Release 1.1
 
@@ -76,7 +90,7 @@ The RTL of release 1.0 is frozen at 1861ebd with the outline above (`doc/plan.rs
 
 Closed:
 
-- Interface specification, plan, design review table (with the power-grid review and the reset-window review), verification plan and protocol model findings, in `doc/`. Integration notes in `doc/integration.rst`: supply interface and power, clock entry and insertion per corner, port budgets and pins, resets and quiesce, the register-file model, hand-off views, their read-back and what was not checked.
+- Interface specification, plan, design review table (with the power-grid, reset-window and spare-cell reviews), verification plan and protocol model findings, in `doc/`. Integration notes in `doc/integration.rst`: supply interface and power, clock entry and insertion per corner, port budgets and pins, resets and quiesce, the register-file model, hand-off views, their read-back and what was not checked.
 - Full-size RTL of every unit, with `LINE_SLOTS` 48.
 - Testbench of ten runs and reference model; every run passes on the RTL and on the synthesized and final netlists, and coverage (100% of lines and branches) runs in CI.
 - Two Murphi protocol models (`make model`, outside CI), each with broken variants that fail.
@@ -84,10 +98,10 @@ Closed:
 - Flow stages to GDS in the Makefile, each rerun only when its inputs' content changes: synthesis, scan swap, floorplan, power grid, placement with the scan chains stitched, clock tree with its own hooks, global route with a final slew repair, detailed route, a timing ECO by threshold-voltage swaps, fill, final report and GDS. The flow repeats exactly at a pinned thread count.
 - Power grid designed from the drop split by layer (`grid-trial1`): M8 and M9 straps of 2 um every 7.2 um per rail, M7 every 10.752 um, M5 every 2.688 um. The supply interface that the chip must provide (a feed site every 43.2 by 54 um on each rail) is in the integration notes; the drop above it is the chip's.
 - 16 scan chains stitched by placement; the floorplan check in CI follows every chain from port to port, and the scan shift simulation shifts every chain of the final netlist of both releases.
-- Own checks in `make signoff`, on both releases, each seen failing on a bad input (`runs/own-checks.rst`): clock insertion and skew at every corner and mode (`scripts/check_clock.tcl`), SLVT share and macro count (`scripts/check_cells.tcl`), outline, pin sides and ring order (`scripts/check_layout.tcl`), scan shift through every chain (`scripts/scan_shift.sh`), four-state simulation after reset (`scripts/four_state.sh`), and for the ECO the cone copy's random check (`scripts/eco/cone_patch.py`).
+- Own checks in `make signoff`, on every release, each seen failing on a bad input (`runs/own-checks.rst`): clock insertion and skew at every corner and mode (`scripts/check_clock.tcl`), SLVT share and macro count (`scripts/check_cells.tcl`), outline, pin sides and ring order (`scripts/check_layout.tcl`), scan shift through every chain (`scripts/scan_shift.sh`), four-state simulation after reset (`scripts/four_state.sh`), for release 1.1 the cone copy's random check (`scripts/eco/cone_patch.py`), and for release 1.2 the spare check (`scripts/check_spares.tcl`).
 - The functional ECO of release 1.1 (`make eco1`, run `eco1` and `release-1.1`).
 - Hand-off views of both releases (`make views`) and their read-back at every port with a comparison of model and block (`make views-readback`, `scripts/views/readback_compare.py`), runs `release-1.0` and `release-1.1`.
-- `runs/signoff.csv` holds the sign-off figures of release 1.0 (run `release-1.0`) and of release 1.1 (run `release-1.1`), written by `signoff run --record` within `make signoff`.
+- `runs/signoff.csv` holds the sign-off figures of release 1.0 (run `release-1.0`) and of release 1.1 (run `release-1.1`), written by `signoff run --record` within `make signoff`, and those of release 1.2's development database (run `eco2`).
 
 Open:
 
@@ -98,7 +112,9 @@ Open:
 - Hold at FF has 6.9 ps to spare on an input path, and the worst slew is 5.4 ps under its limit (FF). A top that times the block flat may read hold inside the block a few ps worse than the block alone.
 - The kit's register-file Liberty carries placeholder power (about 5.9 mW a macro at the workload). Sign-off reads a copy without it (`flow/macro_power_view.tcl`), so that each macro draws the specification's 1.5 mW.
 - Mutant survivors 0, 10, 22 and 106, with reasons in the verification plan (two with no port-visible effect, two affecting performance only).
-- The reset-window tests have known gaps (design review, section Coverage status): the RW-4 test catches its fault in 4 of 6 phases, and the RW-3 test does not check that a flush lost to `presetn` took effect. RW-2 and RW-5 have no test.
+- Release 1.1's testbench has the known reset-window gaps (design review, section Coverage status): its RW-4 case catches the fault in 4 of 6 phases, its RW-3 case does not check a flush lost to `presetn`, and RW-2 and RW-5 have no case. Release 1.2's testbench closes them, each new case seen failing on a broken copy of the RTL (`runs/eco2.rst`). Its RW-3 case loses the flush with `clk` stopped, so a `presetn` inside the `FLUSH` write's own access is not tested, and the specification does not say how software recovers a lost flush.
+- Release 1.2 is not signed off (section Release 1.2, in progress). Its incremental detailed route stops with DRT-1231 on the SI pins of unchanged CAM flops next to spare groups (two so far, each in a run of about 45 minutes), although the router's pin access gives those pins an access point. Each such net's wires are removed in the next run. The sign-off DRC deck ran on its own 50 of 247 windows of release 1.2's GDS, and no further draws were made.
+- The spare check judges pin access by the router's `pin_access`, not by a route to each spare pin, and checks the low tie of the spare flops and clock gates but not the planned tie level of each gate.
 - The ECO's netlist was simulated with unit-delay cell models, not with delays.
 - The flow SDC's multicycle on `scan_en` rests on the tester rule in the interface specification (section Scan); the scan shift testbench asserts that its own stimulus keeps that rule, which is not a proof for the tester.
 - The register-file macros have a typical-only timing view and no layout, so their timing, power and IR figures are estimates.
@@ -125,14 +141,14 @@ The test command is
 make ci
 ```
 
-which `.ci/run` calls after it has installed or found the tools. It runs the sign-off's lock, design and bench checks on release 1.0 and, on the ECO's patched copy, also mutants and coverage, side by side, then synthesis, floorplan and global placement with the scan chains stitched, the floorplan and scan chain check, and the early sign-off run on the placed database, in about 20 minutes.
+which `.ci/run` calls after it has installed or found the tools. It runs the sign-off's lock, design and bench checks on releases 1.0 and 1.1 and, on release 1.2's patched copy, also mutants and coverage, side by side, then synthesis, floorplan and global placement with the scan chains stitched, the floorplan and scan chain check, and the early sign-off run on the placed database, in about 20 minutes.
 
 Outside CI:
 
-- `make signoff` builds release 1.0 to GDS and then the ECO, and runs `signoff` on both configurations with every own check on both (about three hours at 12 threads; the ECO's detailed route takes 37 minutes of it). `SIGNOFF_RECORD=wcb_eco1` writes the ECO's figures to `runs/signoff.csv`.
-- `make eco1` builds only the ECO's database, `make eco1-images` draws it with the new cells marked.
-- `make views` builds the hand-off views from the ECO's final database, and `make views-readback` reads them back as a chip top would and compares each model with the block. `VIEWS_DB=build/flow/results/asap7/wcb/base/6_final.odb` gives release 1.0's views.
-- `signoff run signoff/wcb.toml --release` and `signoff run signoff/wcb_eco1.toml --release` judge the release bars on a built design.
+- `make signoff` builds release 1.0 to GDS, then release 1.1's ECO and release 1.2's spare cells, and runs `signoff` on the three configurations side by side with every own check on each. Release 1.1's part took about three hours at 12 threads (run `release-1.1`); release 1.2's has not been timed in one run. `SIGNOFF_RECORD=wcb_eco2` writes release 1.2's figures to `runs/signoff.csv`.
+- `make eco1` and `make eco2` build only the ECOs' databases, `make eco1-images` and `make eco2-images` draw them with the new cells marked, and `make eco2-grt` stops release 1.2's stage after global routing.
+- `make views` builds the hand-off views from release 1.2's final database, and `make views-readback` reads them back as a chip top would and compares each model with the block. `VIEWS_DB=build/eco1/flow/results/asap7/wcb/base/6_final.odb` gives release 1.1's views and `VIEWS_DB=build/flow/results/asap7/wcb/base/6_final.odb` release 1.0's.
+- `signoff run signoff/NAME.toml --release`, with `wcb`, `wcb_eco1` or `wcb_eco2`, judges the release bars on a built design.
 - `make final-images` draws the layout and congestion pictures, and `make model` runs the protocol models.
 
 Results go to `build/`.
