@@ -469,10 +469,12 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the routed
-database of the ECO's final stage (``build/eco1/.../6_final.odb``, release
-1.1) and from the GDS and SPEF that the same stage writes beside it.
-Release 1.0's views are built by ``make views
-VIEWS_DB=build/flow/results/asap7/wcb/base/6_final.odb``. A missing
+database of release 1.2's spare-cell stage (``build/eco2/.../6_final.odb``)
+and from the GDS and SPEF that the same stage writes beside it. Release
+1.1's views are built by ``make views
+VIEWS_DB=build/eco1/flow/results/asap7/wcb/base/6_final.odb`` and release
+1.0's by ``make views VIEWS_DB=build/flow/results/asap7/wcb/base/6_final.odb``.
+No views of release 1.2 have been built yet. A missing
 database sends make to that stage first. Every view is made again when the
 database's content changes. The figures in this section are those of
 release 1.1's views (run ``release-1.1``). The ECO kept every port, pin

@@ -255,6 +255,33 @@ No figure lost more than 1 ps. The setup path is release 1.1's
 (``u_ring_ingress.skid_count[1]_reg`` to ``u_merge.m_table_full[0]_reg``),
 and so is the hold path.
 
+DRC windows beyond sign-off's draw
+----------------------------------
+
+The spares lie in 98 of the die's 247 windows (19 by 13), and sign-off's own
+draw of 50 took 26 of them. From the windows that seeds 1 to 44 draw (read
+for release 1.1's record), seeds 33, 18, 13, 3, 20, 39 and 1 add the most
+spare windows. Each ran in full, ``signoff run signoff/wcb_eco2.toml --only
+drc --seed N -j 1`` with an ``--out`` of its own, side by side, 27 to 31
+minutes each, and each passed with 0 violations (52,722 to 54,031 markers in
+16 rules that stock blocks break too, which the check does not judge).
+``scripts/drc_windows.py`` counts them together::
+
+    build/signoff/wcb_eco2/drc: 50 files, 50 windows, 50 new, 50 of 247 so far
+    seed 33: 50 files, 50 windows, 40 new, 90 of 247 so far
+    seed 18: 50 files, 50 windows, 31 new, 121 of 247 so far
+    seed 13: 50 files, 50 windows, 26 new, 147 of 247 so far
+    seed 3: 50 files, 50 windows, 12 new, 159 of 247 so far
+    seed 20: 50 files, 50 windows, 12 new, 171 of 247 so far
+    seed 39: 50 files, 50 windows, 7 new, 178 of 247 so far
+    seed 1: 50 files, 50 windows, 6 new, 184 of 247 so far
+    union: 184 of 247 windows
+
+The deck thus ran on 93 of the 98 windows that hold a spare. The other five
+(columns and rows 2,1, 4,1, 7,1, 8,1 and 17,7, four of them in the macro
+row) and 58 further windows were not checked. These draws are a review of
+more windows, not sign-off.
+
 Reset-window cases
 ------------------
 
@@ -314,9 +341,9 @@ Not checked
 
 - No clean-checkout run has built release 1.2, and no views, read-back or
   release bars were made from it.
-- The sign-off DRC deck ran on its own 50 of 247 windows of the new GDS. No
-  further ``--seed`` draws were made, so most windows that hold a spare were
-  not checked by the deck.
+- The sign-off DRC deck ran on its own 50 of 247 windows of the new GDS,
+  and seven more draws took 184 windows together. Five windows that hold a
+  spare and 58 others were not checked by the deck.
 - The netlist simulations (sign-off's gatesim) use unit-delay cells.
 - The spare check does not route to the spare pins and does not check the
   planned tie level of each gate.

@@ -113,7 +113,7 @@ Open:
 - The kit's register-file Liberty carries placeholder power (about 5.9 mW a macro at the workload). Sign-off reads a copy without it (`flow/macro_power_view.tcl`), so that each macro draws the specification's 1.5 mW.
 - Mutant survivors 0, 10, 22 and 106, with reasons in the verification plan (two with no port-visible effect, two affecting performance only).
 - Release 1.1's testbench has the known reset-window gaps (design review, section Coverage status): its RW-4 case catches the fault in 4 of 6 phases, its RW-3 case does not check a flush lost to `presetn`, and RW-2 and RW-5 have no case. Release 1.2's testbench closes them, each new case seen failing on a broken copy of the RTL (`runs/eco2.rst`). Its RW-3 case loses the flush with `clk` stopped, so a `presetn` inside the `FLUSH` write's own access is not tested, and the specification does not say how software recovers a lost flush.
-- Release 1.2 is not signed off (section Release 1.2, in progress). Its incremental detailed route stops with DRT-1231 on the SI pins of unchanged CAM flops next to spare groups (two so far, each in a run of about 45 minutes), although the router's pin access gives those pins an access point. Each such net's wires are removed in the next run. The sign-off DRC deck ran on its own 50 of 247 windows of release 1.2's GDS, and no further draws were made.
+- Release 1.2 is not signed off (section Release 1.2, in progress). Its incremental detailed route stops with DRT-1231 on the SI pins of unchanged CAM flops next to spare groups (two so far, each in a run of about 45 minutes), although the router's pin access gives those pins an access point. Each such net's wires are removed in the next run. The sign-off DRC deck ran on its own 50 of 247 windows of release 1.2's GDS. Seven more draws passed with 0 violations and took 184 windows together, 93 of the 98 that hold a spare (`runs/eco2.rst`).
 - The spare check judges pin access by the router's `pin_access`, not by a route to each spare pin, and checks the low tie of the spare flops and clock gates but not the planned tie level of each gate.
 - The ECO's netlist was simulated with unit-delay cell models, not with delays.
 - The flow SDC's multicycle on `scan_en` rests on the tester rule in the interface specification (section Scan); the scan shift testbench asserts that its own stimulus keeps that rule, which is not a proof for the tester.
