@@ -8,6 +8,11 @@ package wcb_ref_pkg;
   localparam int MmioLimit = 15;
   localparam int DmaLimit = 8;
   localparam int HitPendingLimit = 4;
+  localparam int OpenPclkCycles = 4;       // later reset pin rise to the first ready
+  localparam int OpenClkCycles = 8;
+  localparam int WordPclkCycles = 3;       // one more configuration transfer
+  localparam int WordClkCycles = 5;
+  localparam int AckPclkCycles = 3;        // acknowledge of a loaded word back to APB
 
   int unsigned errors = 0;
   int unsigned shown_limit = 40;
@@ -108,6 +113,203 @@ package wcb_ref_pkg;
     longint from_cycle;
     longint to_cycle;
   } interval_t;
+
+  // PORTS AFTER A RESET
+  // After rst_n the ring ingress and the AXI slave stay closed until the clk
+  // domain has loaded a configuration word, and then follow its QUIESCE. No
+  // word can load before a pclk edge that comes after the clk domain has left
+  // reset (the APB side must see CLK_RUN), followed by the request
+  // synchronizer, so a ready launched earlier is an error. Times are in ns,
+  // and a ready is timed by the clk edge that launched it.
+  class wcb_port_window;
+    real    clk_ns = 0.9375;
+    real    pclk_ns = 10.0;
+    real    pclk_rise_ns = 5.0;        // any rising edge of pclk
+    string  label = "";
+    bit     active = 0;
+    bit     held = 0;                  // every word that can load holds QUIESCE
+    string  held_text = "";
+    real    rst_ns;                    // rst_n pin rise
+    real    closed_until_ns;
+    real    from_ns;                   // start of the bound
+    string  from_text;
+    real    deadline_ns;               // -1 while the bound is not known yet
+    real    ring_rise_ns[Cores];
+    real    aw_rise_ns;
+    real    open_ns;                   // launch of the later first rise
+    int     closed_stores;
+    int     closed_bursts;
+    bit     early_told[2];
+    bit     late_told[2];
+
+    function void clocks(real clk_period_ns, real pclk_period_ns, real pclk_edge_ns);
+      clk_ns = clk_period_ns;
+      pclk_ns = pclk_period_ns;
+      pclk_rise_ns = pclk_edge_ns;
+    endfunction
+
+    function real bound_ns();
+      return OpenPclkCycles * pclk_ns + OpenClkCycles * clk_ns;
+    endfunction
+
+    function real pclk_rise_after(real t);
+      return pclk_rise_ns + ($floor((t - pclk_rise_ns) / pclk_ns) + 1.0) * pclk_ns;
+    endfunction
+
+    // earliest launch of a ready for a word sent from a pclk edge after t
+    function real word_after(real t);
+      return pclk_rise_after(t) + 2.0 * clk_ns;
+    endfunction
+
+    // The rst_n pin has risen. With quiesced set every word that can load
+    // before the next release holds QUIESCE.
+    function void rst_n_rose(string case_label, real pin_ns, bit quiesced, bit presetn_follows);
+      label = case_label;
+      active = 1;
+      held = quiesced;
+      held_text = "while every configuration word that can have loaded holds QUIESCE";
+      rst_ns = pin_ns;
+      closed_until_ns = word_after(pin_ns + clk_ns);
+      from_ns = pin_ns;
+      from_text = "after the rst_n pin rose";
+      deadline_ns = (quiesced || presetn_follows) ? -1.0 : pin_ns + bound_ns();
+      foreach (ring_rise_ns[c]) ring_rise_ns[c] = -1.0;
+      aw_rise_ns = -1.0;
+      open_ns = -1.0;
+      closed_stores = 0;
+      closed_bursts = 0;
+      early_told = '{0, 0};
+      late_told = '{0, 0};
+    endfunction
+
+    // A rst_n too short for the APB side to see CLK_RUN fall sends no word,
+    // so the ports stay closed until software writes CTRL.
+    function void short_rst_n_rose(string case_label, real pin_ns);
+      rst_n_rose(case_label, pin_ns, 1, 0);
+      held_text = "with no write to CTRL since a rst_n too short for CLK_RUN to fall";
+    endfunction
+
+    // presetn has risen within the window. The word it sends carries the
+    // reset values, so QUIESCE is clear from there on.
+    function void presetn_rose(real pin_ns);
+      if (held) begin
+        held = 0;
+        closed_until_ns = word_after(pin_ns);
+        if (closed_until_ns < word_after(rst_ns + clk_ns)) closed_until_ns = word_after(rst_ns + clk_ns);
+      end
+      if (pin_ns > from_ns) begin
+        from_ns = pin_ns;
+        from_text = "after the presetn pin rose";
+      end
+      deadline_ns = from_ns + bound_ns();
+    endfunction
+
+    // Software clears QUIESCE; called before the write starts.
+    function void quiesce_cleared(real now_ns);
+      held = 0;
+      closed_until_ns = word_after(now_ns);
+      if (closed_until_ns < word_after(rst_ns + clk_ns)) closed_until_ns = word_after(rst_ns + clk_ns);
+    endfunction
+
+    // The clearing write was accepted at access_ns with no transfer in flight.
+    function void quiesce_written(real access_ns);
+      from_ns = access_ns;
+      from_text = "after the CTRL write";
+      deadline_ns = access_ns + WordPclkCycles * pclk_ns + WordClkCycles * clk_ns;
+    endfunction
+
+    function bit opened();
+      if (aw_rise_ns < 0) return 0;
+      foreach (ring_rise_ns[c]) if (ring_rise_ns[c] < 0) return 0;
+      return 1;
+    endfunction
+
+    function bit overdue(real now_ns);
+      return deadline_ns >= 0 && now_ns > deadline_ns + 4.0 * clk_ns;
+    endfunction
+
+    function string closed_reason();
+      if (held) return held_text;
+      return $sformatf("before a configuration word can have loaded (%0.2f ns)", closed_until_ns - rst_ns);
+    endfunction
+
+    function void sample(real launch_ns, longint cycle, logic [15:0] ring_ready, bit aw_ready,
+                         bit store_accepted, bit burst_accepted);
+      logic [15:0] late_bits;
+      if (!active) return;
+      if (held || launch_ns < closed_until_ns) begin
+        if (ring_ready != 0 && !early_told[0]) begin
+          fail($sformatf("%s: ring_in_ready %h high in cycle %0d, launched %0.2f ns after rst_n rose, %s",
+                         label, ring_ready, cycle, launch_ns - rst_ns, closed_reason()));
+          early_told[0] = 1;
+        end
+        if (aw_ready && !early_told[1]) begin
+          fail($sformatf("%s: s_axi_awready high in cycle %0d, launched %0.2f ns after rst_n rose, %s",
+                         label, cycle, launch_ns - rst_ns, closed_reason()));
+          early_told[1] = 1;
+        end
+        closed_stores += store_accepted;
+        closed_bursts += burst_accepted;
+      end
+      foreach (ring_rise_ns[c]) if (ring_ready[c] && ring_rise_ns[c] < 0) ring_rise_ns[c] = launch_ns;
+      if (aw_ready && aw_rise_ns < 0) aw_rise_ns = launch_ns;
+      if (open_ns < 0 && opened()) open_ns = launch_ns;
+      if (deadline_ns >= 0 && launch_ns > deadline_ns) begin
+        late_bits = '0;
+        foreach (ring_rise_ns[c]) late_bits[c] = ring_rise_ns[c] < 0;
+        if (late_bits != 0 && !late_told[0]) begin
+          fail($sformatf("%s: ring_in_ready of cores %h still low in cycle %0d, %0.2f ns %s (bound %0.2f ns)",
+                         label, late_bits, cycle, launch_ns - from_ns, from_text, deadline_ns - from_ns));
+          late_told[0] = 1;
+        end
+        if (aw_rise_ns < 0 && !late_told[1]) begin
+          fail($sformatf("%s: s_axi_awready still low in cycle %0d, %0.2f ns %s (bound %0.2f ns)",
+                         label, cycle, launch_ns - from_ns, from_text, deadline_ns - from_ns));
+          late_told[1] = 1;
+        end
+      end
+    endfunction
+
+    // With one word expected, the ports open on it and its acknowledge
+    // returns within a capture period and two synchronizer stages of pclk.
+    // A later CFG_PENDING means a second word. Ports that opened early give
+    // no arrival time, so the rule is skipped then.
+    function void cfg_pending_read(bit pending, real sample_ns, longint pcycle);
+      if (open_ns < 0 || !pending || early_told[0] || early_told[1]) return;
+      if (sample_ns > open_ns + AckPclkCycles * pclk_ns)
+        fail($sformatf("%s: STATUS.CFG_PENDING read 1 in pclk cycle %0d, sampled %0.2f ns after the ports opened on the word (bound %0.2f ns)",
+                       label, pcycle, sample_ns - open_ns, AckPclkCycles * pclk_ns));
+    endfunction
+
+    function string rise_text(real ns);
+      return (ns >= 1.0e9) ? "never" : $sformatf("at %0.2f ns", ns);
+    endfunction
+
+    // Ends the case and returns the later first rise of the two ports,
+    // counted from the start of the bound.
+    function real finish();
+      real ring_ns;
+      real aw_ns;
+      active = 0;
+      if (deadline_ns < 0) begin
+        fail($sformatf("%s: the case ended before the ports were due to open", label));
+        return -1.0;
+      end
+      ring_ns = -1.0e9;
+      foreach (ring_rise_ns[c])
+        if (ring_rise_ns[c] < 0) ring_ns = 1.0e9;
+        else if (ring_ns < 1.0e9 && ring_rise_ns[c] - from_ns > ring_ns) ring_ns = ring_rise_ns[c] - from_ns;
+      aw_ns = (aw_rise_ns < 0) ? 1.0e9 : aw_rise_ns - from_ns;
+      if ((ring_ns >= 1.0e9 && !late_told[0]) || (aw_ns >= 1.0e9 && !late_told[1]))
+        fail($sformatf("%s: a port never opened %s", label, from_text));
+      if (closed_stores > 0 || closed_bursts > 0)
+        fail($sformatf("%s: %0d ring stores and %0d AW accepted while the ports had to be closed", label,
+                       closed_stores, closed_bursts));
+      $display("%s: ring_in_ready of every core up %s and s_axi_awready %s %s (bound %0.2f ns)",
+               label, rise_text(ring_ns), rise_text(aw_ns), from_text, deadline_ns - from_ns);
+      return (ring_ns > aw_ns) ? ring_ns : aw_ns;
+    endfunction
+  endclass
 
   class wcb_ref_model;
     // Arrays of queues are associative here: a fixed array of queues as a
@@ -614,6 +816,56 @@ package wcb_ref_pkg;
       if (worst > HitPendingLimit)
         fail($sformatf("%0d hit snoops were pending at once", worst));
       hit_pending.delete();
+    endfunction
+
+    // STATUS READS
+    // IDLE must never show while a store is buffered, nor together with
+    // CFG_PENDING. While watched, CFG_PENDING must fall once and stay low,
+    // and after rst_n the first read of CLK_RUN as 1 must show it high.
+    bit    cfg_watch = 0;
+    bit    cfg_first_run;
+    bit    cfg_fell;
+    int    cfg_reads_low;
+    string cfg_label;
+
+    function int buffered_stores();
+      int count = 0;
+      foreach (pending[s])
+        for (int i = 0; i < pending[s].size(); i++)
+          if (!pending[s][i].fence) count++;
+      return count;
+    endfunction
+
+    function void watch_cfg_pending(string label, bit after_rst_n);
+      cfg_watch = 1;
+      cfg_first_run = after_rst_n;
+      cfg_fell = 0;
+      cfg_reads_low = 0;
+      cfg_label = label;
+    endfunction
+
+    function void status_read(logic [2:0] status, string label, longint pcycle);
+      int stores;
+      stores = buffered_stores();
+      if (status[0] && stores > 0)
+        fail($sformatf("%s: STATUS.IDLE read 1 in pclk cycle %0d with %0d stores buffered", label, pcycle, stores));
+      if (status[0] && status[1])
+        fail($sformatf("%s: STATUS.IDLE and CFG_PENDING both read 1 in pclk cycle %0d", label, pcycle));
+      if (!cfg_watch || !status[2]) return;
+      if (cfg_first_run) begin
+        cfg_first_run = 0;
+        if (!status[1])
+          fail($sformatf("%s: the first read of STATUS.CLK_RUN as 1 (pclk cycle %0d) shows CFG_PENDING 0",
+                         cfg_label, pcycle));
+      end
+      if (status[1] && cfg_fell) begin
+        fail($sformatf("%s: STATUS.CFG_PENDING read 1 again in pclk cycle %0d, %0d reads after it fell, with no write in between",
+                       cfg_label, pcycle, cfg_reads_low));
+        cfg_watch = 0;
+      end else if (!status[1]) begin
+        cfg_fell = 1;
+        cfg_reads_low++;
+      end
     endfunction
 
     // STATE QUERIES

@@ -114,6 +114,7 @@ module wcb #(
 
   // CONFIGURATION AND EVENTS
   logic        cfg_quiesce;
+  logic        cfg_ports_closed;
   logic [15:0] cfg_idle_time;
   logic        flush_start;
   logic        flush_done;
@@ -240,7 +241,7 @@ module wcb #(
     .ring_in_data    (ring_in_data),
     .ring_in_ready   (ring_in_ready),
     .fence_block     (fence_block),
-    .quiesce         (cfg_quiesce),
+    .quiesce         (cfg_ports_closed),
     .fence_arm_valid (fence_arm_valid),
     .fence_arm_core  (fence_arm_core),
     .ri_valid        (ri_valid),
@@ -271,7 +272,7 @@ module wcb #(
     .s_axi_bready    (s_axi_bready),
     .s_axi_bid       (s_axi_bid),
     .s_axi_bresp     (s_axi_bresp),
-    .quiesce         (cfg_quiesce),
+    .quiesce         (cfg_ports_closed),
     .ai_valid        (ai_valid),
     .ai_ready        (ai_ready),
     .ai_id           (ai_id),
@@ -555,6 +556,7 @@ module wcb #(
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
     .cfg_quiesce     (cfg_quiesce),
+    .cfg_ports_closed (cfg_ports_closed),
     .cfg_idle_time   (cfg_idle_time),
     .flush_start     (flush_start),
     .flush_done      (flush_done),

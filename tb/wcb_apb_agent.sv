@@ -64,6 +64,44 @@ module wcb_apb_agent (
       fail($sformatf("APB read of 0x%03h: pslverr %0d, expected %0d", addr, error, expect_error));
   endtask
 
+  // BACK-TO-BACK READS
+  // Each read after the first has its setup phase in the cycle after the
+  // previous access phase, so the bus is never idle between them.
+  logic [31:0] run_data[$];
+  real         run_access_ns[$];          // rising edge that ended the access
+  longint      run_pcycle[$];
+
+  task automatic read_run(logic [11:0] addr, int count);
+    int waited;
+    run_data.delete();
+    run_access_ns.delete();
+    run_pcycle.delete();
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = addr;
+    apb_pwdata = '0;
+    repeat (count) begin
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge pclk);
+        waited++;
+      end while (!apb_pready && waited < wait_limit);
+      if (!apb_pready) fail($sformatf("APB read of 0x%03h: pready low for %0d pclk cycles", addr, waited));
+      if (apb_pslverr) fail($sformatf("APB read of 0x%03h: pslverr 1, expected 0", addr));
+      run_data.push_back(apb_prdata);
+      run_access_ns.push_back($realtime);
+      run_pcycle.push_back(wcb_tb.pcycle);
+      @(negedge pclk);
+      apb_penable = 1'b0;
+      accesses++;
+    end
+    apb_psel = 1'b0;
+  endtask
+
   task automatic expect_reg(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask, string label);
     logic [31:0] value;
     read(addr, value);

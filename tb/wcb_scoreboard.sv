@@ -19,11 +19,13 @@ module wcb_scoreboard;
   } presentation_t;
 
   wcb_ref_model model = new();
+  wcb_port_window window = new();
 
   // STATE
   bit     checking = 1;                   // off while the inputs are random
   int     rst_low = 0;                    // rising edges with rst_n low
   int     rst_high = 0;                   // rising edges since rst_n rose
+  real    last_edge_ns = 0.0;             // previous rising edge of clk
 
   longint merge_count = 0;                // ring stores and s_axi W beats accepted
   longint release_count = 0;              // ring_out and m_axi W beats accepted
@@ -347,6 +349,9 @@ module wcb_scoreboard;
     if (checking) begin
       if (rst_low >= 4 || (rst_high >= 1 && rst_high <= 2)) check_quiet();
       if (rst_low == 0) begin
+        window.sample(last_edge_ns, now, wcb_tb.ring_in_ready, wcb_tb.s_axi_awready,
+                      wcb_tb.ring_in_valid && wcb_tb.ring_in_ready[wcb_tb.ring_in_core] && !wcb_tb.ring_in_fence,
+                      wcb_tb.s_axi_awvalid && wcb_tb.s_axi_awready);
         model.tick(now);
         observe_ring(now);
         observe_ring_out(now);
@@ -354,6 +359,7 @@ module wcb_scoreboard;
         observe_s_axi(now);
       end
     end
+    last_edge_ns = $realtime;
   end
 
 endmodule

@@ -9,6 +9,7 @@ module wcb_tb;
   real    pclk_period_ns = 10.0;
   real    pclk_phase_ns = 0.3719;         // keeps pclk edges off the clk grid
   logic   clk = 1'b0;
+  bit     clk_stopped = 0;                // holds clk low from its next falling edge
   logic   pclk = 1'b0;
   longint cycle = 0;
   longint pcycle = 0;
@@ -21,7 +22,7 @@ module wcb_tb;
     forever begin
       edges++;
       #(period_ns + edges * period_ns / 2.0 - $realtime);
-      clk = ~clk;
+      if (clk || !clk_stopped) clk = ~clk;
     end
   end
 
