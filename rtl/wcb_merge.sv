@@ -748,7 +748,21 @@ module wcb_merge #(
   assign available = close_req_q & ~cand_mask & ~close_clear;
   assign pick_valid = |available;
 
-  assign pick_slot = lowest_set(64'(available));
+  // Round robin over the slots: the lowest requesting slot above the last one
+  // picked, else the lowest. The candidate register holds the last pick (slot 63
+  // after a cycle without one), so a requested close waits behind at most one
+  // close of each other slot, whatever its pool.
+  logic [LINE_SLOTS-1:0] above_last;
+  logic [LINE_SLOTS-1:0] available_above;
+
+  always_comb begin
+    for (int i = 0; i < LINE_SLOTS; i++) begin
+      above_last[i] = 6'(i) > cand_slot_q;
+    end
+  end
+
+  assign available_above = available & above_last;
+  assign pick_slot = (|available_above) ? lowest_set(64'(available_above)) : lowest_set(64'(available));
 
   // A held candidate keeps its place, and this cycle's pick is dropped.
   always_ff @(posedge clk) begin
