@@ -11,6 +11,7 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw = { fakeregfile_64x64 = 1.5 }
+corner = "SS"
 
 [[timing.clock]]
 name = "clk"
