@@ -39,8 +39,14 @@ A line closes when any of these happens:
 - no store has merged into it for ``IDLE_TIME`` cycles (a value of 0 turns
   the idle close off for core lines, and a DMA line then closes after 64
   idle cycles, because it owes an AXI write response). A store that merges
-  in the last idle cycle keeps the line open. A new ``IDLE_TIME`` applies
-  to a line from its next merge;
+  in the last idle cycle keeps the line open. A store that merges in either
+  of the next two cycles, or later while the close waits behind other
+  closes, joins the line, which still closes. Closes by idle time, snoops
+  and flushes that are due together are taken in turn over the lines, so
+  such a close waits behind at most one close of each other line, each of
+  which takes one or two cycles: it comes at most 94 cycles later than it
+  would with no other close due. A new ``IDLE_TIME`` applies to a line from
+  its next merge;
 - a DMA line has taken the last beats of 8 bursts;
 - software starts a flush.
 

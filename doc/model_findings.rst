@@ -105,8 +105,11 @@ Decisions the specification must state
   snoop hit meet on one line, whichever reaches the merge stage first closes
   it. The snoop response then waits for the line's last beat, and the fence
   for that beat and its B.
-- Merge arbiter. Closes go first (lowest slot first), then ring and AXI
-  stores in round robin.
+- Merge arbiter. Closes go first, then ring and AXI stores in round robin.
+  Close requests are picked round robin over the slots of both pools (the
+  lowest requesting slot above the last one picked, else the lowest), so a
+  close by idle time, a snoop or a flush waits behind at most one close of
+  each other line, whatever its pool.
 - Release. One beat read per cycle serves both pools. A pool with a pending
   snoop hit goes first, otherwise round robin. One close-order read per
   cycle, MMIO queue first. A core's write counts as outstanding from the
