@@ -401,7 +401,7 @@ While ``QUIESCE`` is set, ``ring_in_ready`` is low for every core and no
 new AW is accepted on the AXI slave. Snoops are still accepted and
 answered, W beats are taken until every accepted AW has its data, and every
 open line is closed and released. ``IDLE`` rises when no line is buffered,
-every accepted AXI slave burst has its B response, every AXI master write
+every accepted AXI slave burst has had its B response accepted, every AXI master write
 has its B response, no fence is armed and no snoop is pending. The ring
 egress, the B channel of the AXI master and the fence acknowledges must
 therefore keep running until then. ``STATUS.IDLE`` reaches the APB side

@@ -27,7 +27,9 @@ bytes and set their valid bits. A store to any other line address closes
 the open line and opens a new one that holds only that store. A store with
 no strobe set neither opens nor closes a line and changes no byte. When it
 is the last beat of a DMA burst, the burst's response follows the ID's open
-line, or is sent at once when no line of that ID is buffered.
+line, or is sent at once when no line of that ID is buffered. With no open
+line but a closed line of the ID buffered, it follows that line, or the
+ID's next line if one opens before that line leaves.
 
 A line closes when any of these happens:
 
@@ -47,7 +49,8 @@ A line closes when any of these happens:
   which takes one or two cycles: it comes at most 94 cycles later than it
   would with no other close due. A new ``IDLE_TIME`` applies to a line from
   its next merge;
-- a DMA line has taken the last beats of 8 bursts;
+- a DMA line has taken the last beats of 8 bursts, counting a last beat
+  without strobes that follows it;
 - software starts a flush.
 
 A closed line is released whole. A core line leaves on the AXI master as
@@ -107,7 +110,10 @@ Latency and throughput
 The block merges one 32-byte store and releases one 32-byte beat per
 ``clk`` cycle, which is 34.1 GB/s each way at 937.5 ps. At the ports this
 means that, with both ingress ports and both egress ports kept busy by full
-lines, stores are accepted and beats leave in every cycle. Merge throughput
+lines, stores are accepted and beats leave in every cycle. The same holds
+with either ingress port alone. A close that takes a merge cycle of its own
+costs the ring ingress up to two flits, so the rate holds for full lines
+that do not close by idle time. Merge throughput
 counts stores accepted on ``ring_in`` and W beats accepted on ``s_axi``,
 release throughput counts beats accepted on ``ring_out`` and ``m_axi_w``.
 
@@ -198,7 +204,10 @@ before the fence reaches the merge stage. An acknowledge for a core with
 no armed fence, or a second acknowledge for one armed fence, is ignored and
 counted in ``STRAY_ACK``. When the fence completes in cycle f,
 ``ring_in_ready[N]`` is high again from cycle f+1, unless the ingress buffer
-is full or the block is quiesced.
+is full or the block is quiesced. The fence completes two cycles after the
+last of these is seen at the pins (the acknowledge, the AXI master's
+acceptance of the AW and last W beat of the core's last line, and the B of
+its last write), and no earlier than one cycle after the fence's merge.
 
 Ring snoop
 ----------
@@ -311,9 +320,10 @@ only after the ring has accepted the last beat of the line that holds the
 burst's last beat, so a device that has seen the response can rely on any
 later write, on any ID, reaching memory after it. Responses of one ID
 leave in AW order, SLVERR ones included. Responses of different IDs can
-leave in any order. ``s_axi_awready`` is low while any ID has 7 or more
-bursts without a response, counting the one just accepted, so at most 8 are
-ever accepted without a response. W beats are accepted from the second
+leave in any order. ``s_axi_awready`` is low from the second cycle after
+the AW that brings an ID to 7 bursts without a response (an AW in the cycle
+between is an eighth), and rises no earlier than the third cycle after the
+B handshake that leaves every ID below 7. W beats are accepted from the second
 cycle after their AW on.
 
 AXI4 master (MMIO writes)
@@ -365,7 +375,8 @@ phase, except while ``presetn`` or its synchronized copy holds the APB logic
 in reset, when it is low. Addresses are byte addresses, and ``apb_paddr[1:0]``
 is ignored. An access to an address that is not listed gets
 ``apb_pslverr`` high, reads 0 and writes nothing. A write to a listed
-read-only register is ignored without an error.
+read-only register is ignored without an error. Bits that no field names
+read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +403,7 @@ read-only register is ignored without an error.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - 0, with ``CLK_RUN`` following the ``clk`` domain
      - bit 0 ``IDLE``: quiesce set and drained, shown from a snapshot
        requested after the last configuration word was acknowledged (it
        falls as soon as ``QUIESCE`` is written). Bit 1 ``CFG_PENDING``: a
@@ -437,8 +448,10 @@ through a snapshot handshake that repeats on its own, so a read returns a
 value at most 16 ``pclk`` cycles old. ``STATUS.CLK_RUN`` has a synchronizer
 of its own, because it must also be seen while the ``clk`` domain is in
 reset. ``CTRL.QUIESCE``, ``CTRL.FLUSH`` and ``IDLE_TIME``
-reach the ``clk`` domain through a toggle handshake. A write that changes
-them while a transfer is in flight is sent in the next transfer, and
+reach the ``clk`` domain through a toggle handshake. Every write to
+``CTRL`` or ``IDLE_TIME`` starts a transfer, also one that changes no
+value. A write while a transfer is in flight is sent in the next transfer,
+and
 ``CFG_PENDING`` stays high until the last value has arrived and its
 acknowledge has returned. ``IDLE`` reads 0 while ``CFG_PENDING`` is high
 and for the next two snapshots, so a drain seen before the last write to
@@ -463,7 +476,7 @@ While ``QUIESCE`` is set, ``ring_in_ready`` is low for every core, no new
 AW is accepted on the AXI slave, and snoops are still accepted and answered.
 W beats are still accepted until every accepted AW has all its data. Every
 open line is closed and released. ``IDLE`` is set when no line is buffered,
-every accepted burst on the AXI slave has its B response, every AXI master
+every accepted burst on the AXI slave has had its B response accepted, every AXI master
 write has its B response, no fence is armed, and no snoop is pending.
 Clearing ``QUIESCE`` clears ``IDLE`` and reopens the ports.
 
@@ -580,7 +593,10 @@ sent before ``presetn`` first, with its ``QUIESCE`` and ``IDLE_TIME`` but
 never a flush, and the ports follow it until the new word arrives. This
 replay can happen after any ``presetn``, also when ``presetn`` ends after
 ``rst_n``, so that the ports can open on the replayed word before
-``presetn`` has ended.
+``presetn`` has ended. After ``presetn`` alone the ports follow the reset
+values at most 4 ``pclk`` plus 8 ``clk`` cycles after ``presetn`` ends,
+plus one more transfer (3 ``pclk`` plus 5 ``clk`` cycles) while the replay
+is in flight.
 
 A ``rst_n`` too short for the APB side to see ``CLK_RUN`` fall sends no
 word, and the ports then stay closed until the next write to ``CTRL`` or

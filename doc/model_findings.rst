@@ -120,8 +120,9 @@ Decisions the specification must state
   writes an unwritten half.
 - Snoop match. A line allocated in the match cycle is not in the hit vector,
   and its write is ordered after the snoop. A line whose last beat is
-  accepted in the match cycle has left and is not in it either, so such a
-  snoop can be answered as a miss.
+  accepted in the match cycle is freed in the next cycle, so it is still in
+  the hit vector and the snoop is answered as a hit, at most 4 cycles after
+  that beat.
 - Snoop responses leave when their hit set is empty, and a miss leaves at
   fixed latency, so responses can leave out of tag order. The models hold one
   pending hit snoop and do not check this order.
@@ -141,8 +142,7 @@ Decisions the specification must state
 - Quiesce. Snoops are still served during quiesce and after idle. The flush
   also closes lines opened by W beats that arrive during quiesce. Idle needs
   an empty ingress, every accepted AW complete with its B, every slot free,
-  every AXI master B returned and no armed fence. Pending snoop responses
-  are not part of it.
+  every AXI master B returned, no armed fence and no snoop pending.
 
 Counterexamples and bench cases
 -------------------------------
@@ -197,8 +197,9 @@ broken_free_count_without_merge         lookup ignores the merge allocation   al
    and to line B in cycle 1, which closes A in cycle 4. A's single beat is
    on ``m_axi_w`` from cycle 8 with ``m_axi_wready`` low. A snoop of line A
    is accepted in cycle 8, and ``m_axi_wready`` is high in cycle 9, its match
-   cycle. The snoop must be answered in cycle 10 as a miss, and a later
-   line in that slot must not hold it. The same case runs on the ring egress
+   cycle. Line A is still in the hit vector in that cycle, so the snoop is
+   answered as a hit at most 4 cycles after the last beat, and a later line
+   in that slot must not hold it. The same case runs on the ring egress
    with a DMA line, with ``ring_out_ready`` high only in the match cycle of
    the second beat.
 6. Free count without the allocation in flight. In the model, core 0 stores

@@ -43,8 +43,9 @@ always 6 bits wide.
      - DMA lines
      - the ring egress only
 
-Neither pool waits on the other's egress. A stalled I/O device therefore
-never holds up the coherent ring, and an MMIO write never waits behind DMA
+Neither pool waits on the other's egress. A stalled I/O device holds up on
+the ring only the snoops that hit its lines, and the snoop port once four of
+them are pending. An MMIO write never waits behind DMA
 traffic that the same device may itself be waiting for.
 
 Line life
