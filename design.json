@@ -66,6 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=closes",
       "+test=order +seed=1",
       "+test=order +seed=2",
       "+test=fences",

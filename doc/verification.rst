@@ -108,6 +108,19 @@ Runs
      - From an empty block: lines closed by being full and by a store to
        another line, on both pools; snoop misses; snoop hits on open core
        and DMA lines. Prints the worst case of each bound.
+   * - ``+test=closes``
+     - Closes due together. ``IDLE_TIME`` 2, both egress ports ready, B
+       after 1 to 6 cycles. For 2,400 cycles every core keeps two partial
+       stores queued, each to one of three lines of its own, so that a core
+       line closes by idle time in nearly every cycle. Every 35 to 45
+       cycles a DMA burst of 1 to 4 beats (IDs in turn, random half and
+       strobes), and 30 to 40 cycles later one beat of that ID to the line
+       of its last beat. Every DMA line's first beat on ``ring_out`` must
+       come within 94 + 5 cycles of its due close (assumptions below).
+       Every second burst, a snoop of the line of its last beat accepted two
+       cycles after that beat; a hit line's first beat must come within
+       94 + 5 cycles of the match (s+1), and the response within 4 of its
+       last beat. Prints the worst waits.
    * - ``+test=order +seed=1``, ``+seed=2``
      - 16 phases of 700 cycles of random traffic from all 24 sources over
        shared and private lines, with fences (acknowledges up to 300 cycles
@@ -355,7 +368,7 @@ Results
 
 The last local run used Verilator 5.046 on the RTL now in ``rtl/``, with a
 behavioural model of the kit's clock-gate cell, and ``+period_ns=0.9375``.
-All ten runs passed and together took about 1.5 s of CPU time.
+All eleven runs passed. The closes run takes about 0.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +384,11 @@ All ten runs passed and together took about 1.5 s of CPU time.
      - pass
      - ``close_to_beat_cycles`` 4, ``snoop_miss_cycles`` 3,
        ``snoop_hit_cycles`` 3
+   * - closes
+     - pass
+     - worst due close to first beat of a DMA line 26 cycles (allowed 99),
+       worst snoop match to first beat of a hit line 18, worst last beat
+       to hit response 3
    * - order, fences, snoops, axi, apb, resets, crossings
      - pass
      -
@@ -441,7 +459,7 @@ Coverage
 
 The sign-off coverage check (``signoff run signoff/wcb.toml --only
 coverage``) builds the bench with Verilator line and branch coverage and
-runs the ten runs above. It counts 1,015 lines and 454 branches of the RTL,
+runs the eleven runs above. It counts 1,031 lines and 460 branches of the RTL,
 each module once however many instances it has, and needs 90% of each.
 
 Before the case below was added, the runs reached every line and 452 of the
@@ -493,6 +511,20 @@ Open points
 - The specification gives no cycle for an idle close. We take the close as
   ``IDLE_TIME`` cycles after the last merge, with the close-to-first-beat
   bound of 5 after it, and allow 16 in the idle close of every slot.
+- The closes run takes a DMA line's merges as two cycles after each W
+  beat's acceptance (latency table). Its close is due ``IDLE_TIME`` cycles
+  after the first merge that no merge follows within ``IDLE_TIME`` cycles
+  (a later store joins the line or opens a new one, and the due close
+  stays), or at the merge of a store to another line if earlier, and a
+  snoop hit's close is due in the match cycle. The first beat may come 94
+  cycles (the stated wait behind other closes) plus 5 (close to first beat)
+  after the due close. With every egress port ready a DMA line is behind
+  another one only while that one leaves, so a ring beat accepted at or
+  before that bound gives 5 more cycles from that beat. Under the sustained
+  ring traffic a W beat can merge later than two cycles after acceptance,
+  so a snoop accepted two cycles after it may miss; a line opened after the
+  match is never part of the hit, the run then times the line by its idle
+  close, and it requires at least one hit.
 - "Sent at once" for the B of a burst whose last beat has no strobe has no
   number in the specification. The axi run allows 8 cycles from the beat.
 - The hit priority allowance of 5 cycles after the snoop follows from the

@@ -319,6 +319,7 @@ module wcb_tb;
     case (test_name)
       "workload":  traffic.run_workload();
       "latency":   traffic.run_latency();
+      "closes":    traffic.run_closes();
       "order":     traffic.run_order();
       "fences":    protocol.run_fences();
       "snoops":    protocol.run_snoops();

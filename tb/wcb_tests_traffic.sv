@@ -308,4 +308,278 @@ module wcb_tests_traffic;
              wcb_tb.ring.accepted_fences);
   endtask
 
+  // CLOSES DUE TOGETHER
+  // With IDLE_TIME 2 and a store of each core every 16 or so cycles, a core
+  // line closes by idle time in nearly every cycle. A DMA line's first beat
+  // may come 94 + 5 cycles after its close is due, or 5 cycles after a ring
+  // beat accepted within that time, since with every egress port ready a
+  // DMA line waits behind another one only while that one leaves.
+  localparam int CloseIdleTime = 2;
+  localparam int CloseWaitBound = 94;
+  localparam int CloseToBeatBound = 5;
+  localparam int MergeDelay = 2;
+  localparam int CloseCycles = 2400;
+  localparam int SnoopAfter = 2;         // W beat acceptance to snoop acceptance
+
+  typedef struct {
+    int          source;
+    logic [43:6] line;
+    longint      accept_cycle;           // snoop acceptance
+    longint      first;                  // first beat of the hit line
+    bit          flagged;
+    wcb_snoop    snoop;                  // the model's record, with the response
+  } close_snoop_t;
+
+  bit           close_watching = 0;
+  longint       close_judged[Sources];   // oldest store whose line's wait is measured
+  longint       close_flagged[Sources];  // oldest store whose line was found late
+  int           close_lines = 0;
+  int           close_worst = -1;        // worst due close to first beat of a DMA line
+  string        close_worst_text = "";
+  int           close_snoop_worst = -1;  // worst snoop match to first beat of the hit line
+  close_snoop_t close_snoops[$];
+
+  // The due close of the oldest unreleased DMA line of a source.
+  function automatic bit oldest_close_due(int source, output logic [43:6] line, output longint due,
+                                          output longint merged);
+    wcb_store st;
+    if (wcb_tb.board.model.pending[source].size() == 0) return 0;
+    st = wcb_tb.board.model.pending[source][0];
+    line = st.addr[43:6];
+    merged = st.accept_cycle + MergeDelay;
+    due = merged + CloseIdleTime;
+    for (int k = 1; k < wcb_tb.board.model.pending[source].size(); k++) begin
+      st = wcb_tb.board.model.pending[source][k];
+      if (st.addr[43:6] != line) begin
+        if (st.accept_cycle + MergeDelay < due) due = st.accept_cycle + MergeDelay;
+        break;
+      end
+      if (st.accept_cycle + MergeDelay - merged > CloseIdleTime) break;
+      merged = st.accept_cycle + MergeDelay;
+      due = merged + CloseIdleTime;
+    end
+    return 1;
+  endfunction
+
+  // First presentation of a line that is not yet released, -1 if none.
+  function automatic longint unreleased_first(int source, logic [43:6] line, longint after);
+    foreach (wcb_tb.board.model.presented[i])
+      if (wcb_tb.board.model.presented[i].source == source && wcb_tb.board.model.presented[i].line == line &&
+          wcb_tb.board.model.presented[i].first_cycle > after)
+        return wcb_tb.board.model.presented[i].first_cycle;
+    return -1;
+  endfunction
+
+  // Latest first beat allowed for a line whose close is due in cycle due.
+  function automatic longint close_allowed(longint due);
+    longint allowed;
+    allowed = due + CloseWaitBound + CloseToBeatBound;
+    for (int i = wcb_tb.board.ring_beat_cycles.size() - 1; i >= 0; i--)
+      if (wcb_tb.board.ring_beat_cycles[i] <= due + CloseWaitBound + CloseToBeatBound) begin
+        if (wcb_tb.board.ring_beat_cycles[i] + CloseToBeatBound > allowed)
+          allowed = wcb_tb.board.ring_beat_cycles[i] + CloseToBeatBound;
+        break;
+      end
+    return allowed;
+  endfunction
+
+  function automatic void watch_closes(longint now);
+    logic [43:6] line;
+    longint      due;
+    longint      merged;
+    longint      first;
+    longint      allowed;
+    wcb_store    st;
+
+    for (int s = Cores; s < Sources; s++) begin
+      if (!oldest_close_due(s, line, due, merged)) continue;
+      st = wcb_tb.board.model.pending[s][0];
+      first = unreleased_first(s, line, st.accept_cycle);
+      if (first >= 0) begin
+        if (close_judged[s] != st.number) begin
+          close_judged[s] = st.number;
+          close_lines++;
+          if (first - due > close_worst) begin
+            close_worst = int'(first - due);
+            close_worst_text = $sformatf("DMA ID %0d line %h, last merge in cycle %0d, close due in cycle %0d, first beat in cycle %0d",
+                                         s - Cores, line, merged, due, first);
+          end
+        end
+      end else if (now > due + CloseWaitBound + CloseToBeatBound && close_flagged[s] != st.number) begin
+        allowed = close_allowed(due);
+        if (now > allowed) begin
+          close_flagged[s] = st.number;
+          fail($sformatf("closes: DMA ID %0d line %h merged last in cycle %0d, close due in cycle %0d (IDLE_TIME %0d), no first beat on ring_out by cycle %0d (due close + %0d + %0d)",
+                         s - Cores, line, merged, due, CloseIdleTime, allowed, CloseWaitBound, CloseToBeatBound));
+        end
+      end
+    end
+
+    // a snoop hit closes the line in its match cycle; a snoop matched before
+    // the store merged misses, and the line is then timed as above
+    foreach (close_snoops[i]) begin
+      if (close_snoops[i].first >= 0 || close_snoops[i].flagged) continue;
+      if (close_snoops[i].snoop != null && close_snoops[i].snoop.response_cycle >= 0 && !close_snoops[i].snoop.hit)
+        continue;
+      first = unreleased_first(close_snoops[i].source, close_snoops[i].line, close_snoops[i].accept_cycle);
+      if (first >= 0) begin
+        close_snoops[i].first = first;
+        if (close_snoops[i].snoop == null || close_snoops[i].snoop.response_cycle < 0 || close_snoops[i].snoop.hit)
+          if (first - close_snoops[i].accept_cycle - 1 > close_snoop_worst)
+          close_snoop_worst = int'(first - close_snoops[i].accept_cycle - 1);
+        continue;
+      end
+      allowed = close_allowed(close_snoops[i].accept_cycle + 1);
+      if (now > allowed) begin
+        close_snoops[i].flagged = 1;
+        fail($sformatf("closes: snoop accepted in cycle %0d of DMA ID %0d line %h not answered miss, no first beat on ring_out by cycle %0d (match + %0d + %0d)",
+                       close_snoops[i].accept_cycle, close_snoops[i].source - Cores, close_snoops[i].line, allowed,
+                       CloseWaitBound, CloseToBeatBound));
+      end
+    end
+  endfunction
+
+  function automatic logic [43:6] close_core_line(int core, int which);
+    return {6'h0E, 8'(core), 24'(which)};
+  endfunction
+
+  typedef struct {
+    longint      cycle;
+    int          id;
+    logic [43:6] line;
+  } close_follow_t;
+
+  task automatic run_closes();
+    close_follow_t follows[$];
+    int          bursts;
+    int          snoop_cases;
+    int          snoop_state;           // 0 none, 1 waiting for the last W beat, 2 for the snoop's acceptance
+    longint      snoop_beats;
+    longint      snoop_w_cycle;
+    longint      beats_pushed;
+    longint      next_dma;
+    longint      start;
+    longint      hits_before;
+    int          snoop_id;
+    logic [43:6] snoop_line;
+    bit          half;
+    int          len;
+    int          id;
+    logic [43:6] line;
+
+    foreach (close_judged[s]) begin
+      close_judged[s] = -1;
+      close_flagged[s] = -1;
+    end
+    wcb_tb.device.b_min = 1;
+    wcb_tb.device.b_max = 6;
+    wcb_tb.apb.write(wcb_tb.RegIdleTime, CloseIdleTime);
+    wcb_tb.wait_cfg_done("closes");
+    wcb_tb.board.model.worst_hit = 0;
+    hits_before = wcb_tb.board.model.snoop_hits;
+
+    close_watching = 1;
+    fork
+      while (close_watching) begin
+        wcb_tb.step();
+        watch_closes(wcb_tb.cycle);
+      end
+    join_none
+
+    bursts = 0;
+    snoop_cases = 0;
+    snoop_state = 0;
+    beats_pushed = wcb_tb.dma.w_accepted;
+    start = wcb_tb.cycle;
+    next_dma = start + 20;
+    while (wcb_tb.cycle < start + CloseCycles || follows.size() > 0 || snoop_state != 0) begin
+      // every core keeps two stores queued, each to one of three lines of its own
+      if (wcb_tb.cycle < start + CloseCycles)
+        for (int c = 0; c < 16; c++)
+          while (wcb_tb.ring.queued(c) < 2)
+            wcb_tb.ring.push_store(c, {close_core_line(c, $urandom_range(0, 2)), 1'($urandom())},
+                                   wcb_tb.random_strobes(), wcb_tb.next_data(c));
+
+      // a DMA burst of 1 to 4 beats every 35 to 45 cycles, and 30 to 40
+      // cycles later one beat of that ID to the line of its last beat
+      if (wcb_tb.cycle >= next_dma && wcb_tb.cycle < start + CloseCycles - 50) begin
+        id = bursts % 8;
+        len = $urandom_range(0, 3);
+        half = 1'($urandom());
+        line = fresh_line(Cores + id);
+        line_number[Cores + id] += 3;
+        line[7:6] = 2'b00;
+        wcb_tb.dma.push_burst(id, {line, half, 5'd0}, len, 5, 1, 32'hFFFF_FFFF, 1);
+        beats_pushed += len + 1;
+        line = line + 38'((int'(half) + len) / 2);
+        follows.push_back('{wcb_tb.cycle + $urandom_range(30, 40), id, line});
+        // every second burst, a snoop of the line of its last beat, matched
+        // one cycle after that beat's merge (two cycles after acceptance)
+        if (bursts % 2 == 1 && snoop_state == 0) begin
+          snoop_state = 1;
+          snoop_beats = beats_pushed;
+          snoop_id = id;
+          snoop_line = line;
+        end
+        bursts++;
+        next_dma = wcb_tb.cycle + $urandom_range(35, 45);
+      end
+      while (follows.size() > 0 && follows[0].cycle <= wcb_tb.cycle) begin
+        wcb_tb.dma.push_burst(follows[0].id, {follows[0].line, 1'($urandom()), 5'd0}, 0, 5, 1, 32'hFFFF_FFFF, 1);
+        beats_pushed++;
+        void'(follows.pop_front());
+      end
+
+      // the snoop is accepted two cycles after the last W beat, one cycle
+      // after its merge, so it is matched before the idle close is due
+      if (snoop_state == 1 && wcb_tb.dma.w_accepted >= snoop_beats) begin
+        snoop_w_cycle = wcb_tb.board.last_store_cycle[Cores + snoop_id];
+        if (wcb_tb.cycle >= snoop_w_cycle + SnoopAfter) begin
+          wcb_tb.ring.push_snoop(snoop_line);
+          snoop_state = 2;
+        end
+      end else if (snoop_state == 2 && wcb_tb.ring.snoops.size() == 0) begin
+        begin
+          wcb_snoop record;
+          record = null;
+          foreach (wcb_tb.board.model.snoops[tag])
+            if (wcb_tb.board.model.snoops[tag].line == snoop_line &&
+                wcb_tb.board.model.snoops[tag].accept_cycle == wcb_tb.ring.snoop_accept_cycle)
+              record = wcb_tb.board.model.snoops[tag];
+          close_snoops.push_back('{Cores + snoop_id, snoop_line, wcb_tb.ring.snoop_accept_cycle, -1, 0, record});
+          if (record == null) fail($sformatf("closes: snoop of line %h not found in the model", snoop_line));
+        end
+        if (wcb_tb.ring.snoop_accept_cycle != snoop_w_cycle + SnoopAfter)
+          fail($sformatf("closes: snoop of DMA ID %0d line %h accepted in cycle %0d, expected %0d",
+                         snoop_id, snoop_line, wcb_tb.ring.snoop_accept_cycle, snoop_w_cycle + SnoopAfter));
+        snoop_cases++;
+        snoop_state = 0;
+      end
+      wcb_tb.step();
+    end
+
+    wcb_tb.drain("closes", 8000);
+    close_watching = 0;
+    wcb_tb.step(2);
+    $display("closes: %0d DMA bursts, %0d DMA lines timed, %0d core lines and %0d DMA lines released",
+             bursts, close_lines, wcb_tb.board.mmio_lines, wcb_tb.board.ring_lines);
+    $display("closes: worst due close to first beat of a DMA line %0d cycles (allowed %0d): %s", close_worst,
+             CloseWaitBound + CloseToBeatBound, close_worst_text);
+    $display("closes: %0d snoops of open DMA lines, %0d answered hit, worst match to first beat of a hit line %0d cycles (allowed %0d), worst last beat to response %0d cycles (bound 4)",
+             snoop_cases, wcb_tb.board.model.snoop_hits - hits_before, close_snoop_worst,
+             CloseWaitBound + CloseToBeatBound, wcb_tb.board.model.worst_hit);
+    if (close_lines < bursts)
+      fail($sformatf("closes: only %0d DMA lines timed for %0d bursts", close_lines, bursts));
+    foreach (close_snoops[i])
+      if (close_snoops[i].first < 0 && !close_snoops[i].flagged &&
+          !(close_snoops[i].snoop != null && close_snoops[i].snoop.response_cycle >= 0 && !close_snoops[i].snoop.hit))
+        fail($sformatf("closes: the line %h hit by the snoop of cycle %0d was never presented", close_snoops[i].line,
+                       close_snoops[i].accept_cycle));
+    if (wcb_tb.board.model.snoop_hits == hits_before)
+      fail($sformatf("closes: none of %0d snoops answered hit", snoop_cases));
+    wcb_tb.apb.write(wcb_tb.RegIdleTime, 32'd64);
+    wcb_tb.wait_cfg_done("closes");
+    wcb_tb.check_counters("closes");
+  endtask
+
 endmodule
