@@ -120,7 +120,15 @@ Runs
        Every second burst, a snoop of the line of its last beat accepted two
        cycles after that beat; a hit line's first beat must come within
        94 + 5 cycles of the match (s+1), and the response within 4 of its
-       last beat. Prints the worst waits.
+       last beat. Then 32 rounds that put DMA lines in the upper half of
+       the DMA pool while the cores keep closing lines. With
+       ``IDLE_TIME`` 4000 and ``ring_out_ready`` held low, one single-beat
+       burst of each ID and then one to a second line of each ID (IDs in
+       a rotating order), so the second lines open in the 8 slots above
+       the first. Once the first lines have left and ``IDLE_TIME`` is 2
+       again, one more beat to the same half of each second line, 20 to
+       70 cycles apart, gives it the idle close of 2. These lines are
+       timed by the same rule. Prints the worst waits.
    * - ``+test=order +seed=1``, ``+seed=2``
      - 16 phases of 700 cycles of random traffic from all 24 sources over
        shared and private lines, with fences (acknowledges up to 300 cycles
@@ -368,7 +376,7 @@ Results
 
 The last local run used Verilator 5.046 on the RTL now in ``rtl/``, with a
 behavioural model of the kit's clock-gate cell, and ``+period_ns=0.9375``.
-All eleven runs passed. The closes run takes about 0.1 s.
+All eleven runs passed. The closes run takes about 2.3 s.
 
 .. list-table::
    :header-rows: 1
@@ -387,15 +395,21 @@ All eleven runs passed. The closes run takes about 0.1 s.
    * - closes
      - pass
      - worst due close to first beat of a DMA line 26 cycles (allowed 99),
-       worst snoop match to first beat of a hit line 18, worst last beat
-       to hit response 3
+       22 in the high-slot rounds (256 lines timed), worst snoop match to
+       first beat of a hit line 18, worst last beat to hit response 3
    * - order, fences, snoops, axi, apb, resets, crossings
      - pass
      -
 
 The sign-off mutation check (``signoff run signoff/wcb.toml --only
-mutants``, default draw) catches 27 of 30 mutants over all modules and 19
-of 20 in control logic. The owed response count of a burst with an empty
+mutants``, default draw) catches 26 of 30 mutants over all modules (one
+more proved equivalent) and 19 of 20 in control logic. The closes run
+catches the mutant that turns slot 39's round-robin compare into
+``7 > cand_slot_q``. Before the high-slot rounds were added its DMA lines
+used only the lowest DMA slots and the mutant survived. Now 4 to 8 of the
+32 second lines are late with seeds 1 to 5. A late one leaves up to 2,045
+cycles after its due close, once the next round has written ``IDLE_TIME``
+4000. The owed response count of a burst with an empty
 last beat is kept per DMA ID, and two of the mutants sat in IDs that the axi
 run did not use for such bursts (the lost reset of ID 7's count, and ID 4's
 count kept after its grant). The axi run now sends these bursts on all
@@ -403,8 +417,8 @@ eight IDs. ID 7 then loses the response behind a closed line and the run
 does not drain, and ID 4 hands out a credit in every cycle, so B responses
 leave before the ring has taken their lines.
 
-The four survivors have no consequence at the ports that the specification
-bounds:
+The five survivors have no consequence at the ports that the specification
+bounds, or none that the runs reach:
 
 .. list-table::
    :header-rows: 1
@@ -445,6 +459,17 @@ bounds:
        ``m_open`` for a core with no valid line. The term therefore never
        differs from the design. The check's proof stops at its frame limit
        with no difference found.
+   * - ``above_last[1]`` stuck at 1 (``wcb_merge``)
+     - Not caught. Slot 1 wins every pick it requests and sends the round
+       robin back to slot 2, so a waiting close can be passed again by
+       lines it has already waited for. Each of these closes belongs to a
+       different line, because a line closes once, so the only effect at
+       the ports is the total wait of 94 cycles. Going past it needs more
+       than 94 cycles of closes ahead of one line, with slot 1 closing
+       again in every sweep. The closes run, with every core keeping two
+       stores queued, measured at most 42 cycles (seeds 1 to 5) against 26
+       on the design. We have no traffic that gets near 94, and the ports
+       give no control over which line takes slot 1.
    * - ``fetch_turn_q`` alternation stuck
      - Performance only. On equal occupancy without a hit the DMA queue
        always gets the close-order read. Every run compared (all but order
@@ -525,6 +550,14 @@ Open points
   so a snoop accepted two cycles after it may miss; a line opened after the
   match is never part of the hit, the run then times the line by its idle
   close, and it requires at least one hit.
+- In the high-slot rounds of the closes run, a merge takes the
+  ``IDLE_TIME`` written last before it. A merge between the start of the
+  write of 4000 and the completion of the write of 2 is taken as under
+  4000, and no DMA beat is sent while either write is in flight. The bound
+  assumes every egress port ready, so a DMA line whose close is due while
+  ``ring_out_ready`` is held, or within 94 + 5 cycles before the hold,
+  is counted but not timed. These are the first lines of each round, which
+  close when their ID opens its second line.
 - "Sent at once" for the B of a burst whose last beat has no strobe has no
   number in the specification. The axi run allows 8 cycles from the beat.
 - The hit priority allowance of 5 cycles after the snoop follows from the

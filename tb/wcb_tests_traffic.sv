@@ -320,6 +320,8 @@ module wcb_tests_traffic;
   localparam int MergeDelay = 2;
   localparam int CloseCycles = 2400;
   localparam int SnoopAfter = 2;         // W beat acceptance to snoop acceptance
+  localparam int CloseLongIdle = 4000;
+  localparam int HighRounds = 32;
 
   typedef struct {
     int          source;
@@ -338,6 +340,29 @@ module wcb_tests_traffic;
   string        close_worst_text = "";
   int           close_snoop_worst = -1;  // worst snoop match to first beat of the hit line
   close_snoop_t close_snoops[$];
+  int           close_held = 0;          // DMA lines due while ring_out was held
+
+  typedef struct {
+    longint start;
+    longint stop;
+  } close_window_t;
+
+  close_window_t long_idle_windows[$];   // merges under CloseLongIdle
+  close_window_t hold_windows[$];        // ring_out_ready held low
+
+  function automatic int idle_time_at(longint merged);
+    foreach (long_idle_windows[i])
+      if (merged >= long_idle_windows[i].start && merged < long_idle_windows[i].stop) return CloseLongIdle;
+    return CloseIdleTime;
+  endfunction
+
+  // The bound assumes every egress port ready. A close due while ring_out is
+  // held on purpose, or within the allowed wait before the hold, is not timed.
+  function automatic bit due_in_hold(longint due);
+    foreach (hold_windows[i])
+      if (due + CloseWaitBound + CloseToBeatBound >= hold_windows[i].start && due <= hold_windows[i].stop) return 1;
+    return 0;
+  endfunction
 
   // The due close of the oldest unreleased DMA line of a source.
   function automatic bit oldest_close_due(int source, output logic [43:6] line, output longint due,
@@ -347,16 +372,16 @@ module wcb_tests_traffic;
     st = wcb_tb.board.model.pending[source][0];
     line = st.addr[43:6];
     merged = st.accept_cycle + MergeDelay;
-    due = merged + CloseIdleTime;
+    due = merged + idle_time_at(merged);
     for (int k = 1; k < wcb_tb.board.model.pending[source].size(); k++) begin
       st = wcb_tb.board.model.pending[source][k];
       if (st.addr[43:6] != line) begin
         if (st.accept_cycle + MergeDelay < due) due = st.accept_cycle + MergeDelay;
         break;
       end
-      if (st.accept_cycle + MergeDelay - merged > CloseIdleTime) break;
+      if (st.accept_cycle + MergeDelay > due) break;
       merged = st.accept_cycle + MergeDelay;
-      due = merged + CloseIdleTime;
+      due = merged + idle_time_at(merged);
     end
     return 1;
   endfunction
@@ -395,7 +420,12 @@ module wcb_tests_traffic;
       if (!oldest_close_due(s, line, due, merged)) continue;
       st = wcb_tb.board.model.pending[s][0];
       first = unreleased_first(s, line, st.accept_cycle);
-      if (first >= 0) begin
+      if (due_in_hold(due)) begin
+        if (first >= 0 && close_judged[s] != st.number) begin
+          close_judged[s] = st.number;
+          close_held++;
+        end
+      end else if (first >= 0) begin
         if (close_judged[s] != st.number) begin
           close_judged[s] = st.number;
           close_lines++;
@@ -410,7 +440,7 @@ module wcb_tests_traffic;
         if (now > allowed) begin
           close_flagged[s] = st.number;
           fail($sformatf("closes: DMA ID %0d line %h merged last in cycle %0d, close due in cycle %0d (IDLE_TIME %0d), no first beat on ring_out by cycle %0d (due close + %0d + %0d)",
-                         s - Cores, line, merged, due, CloseIdleTime, allowed, CloseWaitBound, CloseToBeatBound));
+                         s - Cores, line, merged, due, idle_time_at(merged), allowed, CloseWaitBound, CloseToBeatBound));
         end
       end
     end
@@ -449,6 +479,74 @@ module wcb_tests_traffic;
     logic [43:6] line;
   } close_follow_t;
 
+  bit close_cores_busy = 0;
+
+  task automatic keep_cores_closing();
+    while (close_cores_busy) begin
+      for (int c = 0; c < 16; c++)
+        while (wcb_tb.ring.queued(c) < 2)
+          wcb_tb.ring.push_store(c, {close_core_line(c, $urandom_range(0, 2)), 1'($urandom())},
+                                 wcb_tb.random_strobes(), wcb_tb.next_data(c));
+      wcb_tb.step();
+    end
+  endtask
+
+  function automatic bit dma_lines_buffered();
+    for (int s = Cores; s < Sources; s++)
+      if (wcb_tb.board.model.pending[s].size() > 0) return 1;
+    return 0;
+  endfunction
+
+  // HIGH DMA SLOTS
+  // Each pool takes its lowest free slot, so with ring_out held, a line of
+  // every ID followed by a second line of every ID leaves the second lines in
+  // the upper half of the DMA pool. They are opened under a long IDLE_TIME,
+  // and once the first lines have left, one more store to each gives it
+  // IDLE_TIME 2 among the core-line closes.
+  task automatic close_high_slots(int round, ref int timed);
+    logic [43:6] lines[8];
+    bit          halves[8];
+    int          id;
+    logic [43:6] line;
+
+    for (int t = 0; t < 2000 && (dma_lines_buffered() || !wcb_tb.dma.idle()); t++) wcb_tb.step();
+    if (dma_lines_buffered()) fail($sformatf("closes: round %0d, DMA lines still buffered before the hold", round));
+
+    long_idle_windows.push_back('{wcb_tb.cycle, 64'h7FFF_FFFF_FFFF_FFFF});
+    wcb_tb.apb.write(wcb_tb.RegIdleTime, CloseLongIdle);
+    wcb_tb.wait_cfg_done("closes");
+    wcb_tb.step(4);
+
+    hold_windows.push_back('{wcb_tb.cycle, 64'h7FFF_FFFF_FFFF_FFFF});
+    wcb_tb.ring.out_hold = 1;
+    for (int pass = 0; pass < 2; pass++)
+      for (int k = 0; k < 8; k++) begin
+        id = (round + k) % 8;
+        line = fresh_line(Cores + id);
+        halves[id] = 1'($urandom());
+        wcb_tb.dma.push_burst(id, {line, halves[id], 5'd0}, 0, 5, 1, 32'hFFFF_FFFF);
+        if (pass == 1) lines[id] = line;
+      end
+    for (int t = 0; t < 400 && !wcb_tb.dma.idle(); t++) wcb_tb.step();
+    wcb_tb.step(8 + $urandom_range(0, 20));
+    wcb_tb.ring.out_hold = 0;
+    hold_windows[$].stop = wcb_tb.cycle + 1;
+
+    wcb_tb.step(40);
+    wcb_tb.apb.write(wcb_tb.RegIdleTime, CloseIdleTime);
+    wcb_tb.wait_cfg_done("closes");
+    wcb_tb.step(2);
+    long_idle_windows[$].stop = wcb_tb.cycle;
+
+    // same half again, so the line stays short of full and closes by idle time
+    for (int k = 0; k < 8; k++) begin
+      id = (round + k) % 8;
+      wcb_tb.step($urandom_range(20, 70));
+      wcb_tb.dma.push_burst(id, {lines[id], halves[id], 5'd0}, 0, 5, 1, 32'hFFFF_FFFF);
+      timed++;
+    end
+  endtask
+
   task automatic run_closes();
     close_follow_t follows[$];
     int          bursts;
@@ -466,6 +564,8 @@ module wcb_tests_traffic;
     int          len;
     int          id;
     logic [43:6] line;
+    int          high_lines;
+    int          high_timed;
 
     foreach (close_judged[s]) begin
       close_judged[s] = -1;
@@ -559,17 +659,38 @@ module wcb_tests_traffic;
     end
 
     wcb_tb.drain("closes", 8000);
-    close_watching = 0;
-    wcb_tb.step(2);
     $display("closes: %0d DMA bursts, %0d DMA lines timed, %0d core lines and %0d DMA lines released",
              bursts, close_lines, wcb_tb.board.mmio_lines, wcb_tb.board.ring_lines);
     $display("closes: worst due close to first beat of a DMA line %0d cycles (allowed %0d): %s", close_worst,
              CloseWaitBound + CloseToBeatBound, close_worst_text);
+
+    // DMA lines in high slots
+    high_lines = close_lines;
+    high_timed = 0;
+    close_worst = -1;
+    close_worst_text = "";
+    close_cores_busy = 1;
+    fork
+      keep_cores_closing();
+    join_none
+    for (int round = 0; round < HighRounds; round++) close_high_slots(round, high_timed);
+    wcb_tb.step(300);
+    close_cores_busy = 0;
+    wcb_tb.drain("closes, high DMA slots", 8000);
+    close_watching = 0;
+    wcb_tb.step(2);
+    high_lines = close_lines - high_lines;
+    $display("closes: %0d rounds of DMA lines in high slots, %0d lines timed, %0d lines due while ring_out was held",
+             HighRounds, high_lines, close_held);
+    $display("closes: worst due close to first beat of a DMA line in a high slot %0d cycles (allowed %0d): %s",
+             close_worst, CloseWaitBound + CloseToBeatBound, close_worst_text);
+    if (high_lines < high_timed)
+      fail($sformatf("closes: only %0d DMA lines timed for %0d lines in high slots", high_lines, high_timed));
     $display("closes: %0d snoops of open DMA lines, %0d answered hit, worst match to first beat of a hit line %0d cycles (allowed %0d), worst last beat to response %0d cycles (bound 4)",
              snoop_cases, wcb_tb.board.model.snoop_hits - hits_before, close_snoop_worst,
              CloseWaitBound + CloseToBeatBound, wcb_tb.board.model.worst_hit);
-    if (close_lines < bursts)
-      fail($sformatf("closes: only %0d DMA lines timed for %0d bursts", close_lines, bursts));
+    if (close_lines - high_lines < bursts)
+      fail($sformatf("closes: only %0d DMA lines timed for %0d bursts", close_lines - high_lines, bursts));
     foreach (close_snoops[i])
       if (close_snoops[i].first < 0 && !close_snoops[i].flagged &&
           !(close_snoops[i].snoop != null && close_snoops[i].snoop.response_cycle >= 0 && !close_snoops[i].snoop.hit))
