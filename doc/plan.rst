@@ -633,9 +633,13 @@ standard cells after the scan swap and 2,341 um2 of macros over a core of
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 1861ebd, the RTL of every flow run since
-``place-r6``. The synthesis of that RTL at 48 slots is the first full
-synthesis of the frozen design, and it fixes the outline.
+The outline was fixed at the RTL freeze, commit 1861ebd, the RTL of every
+flow run from ``place-r6`` to release 1.0. The synthesis of that RTL at 48
+slots is the first full synthesis of the frozen design. The RTL of release
+2.0 adds the reset outcome of release 1.1 and the round robin over close
+requests, and keeps the outline: its synthesis gives 58,676 cells and
+9,129 um2 of standard cells after the scan swap, 54.00% of the core (run
+``release-2.0``).
 
 .. list-table::
    :header-rows: 1
@@ -1021,9 +1025,11 @@ left out (run ``full-r2``), since the router broke nets.
 Spare cells
 -----------
 
-Release 1.2 carries spare gates, flops and clock gates over the whole core,
-so that a fix found after tape-out can be made in the metal layers alone.
-They are added to release 1.1's final database as a placement ECO
+Spare gates, flops and clock gates over the whole core let a fix found
+after tape-out be made in the metal layers alone. This section plans them
+for release 1.1's layout, and the stage that adds them runs at commit
+a922462. Release 2.0's layout carries none. They are added to release 1.1's
+final database as a placement ECO
 (``flow/eco2_layout.tcl``), into filler sites only, with every cell of
 release 1.1 held in place. Every cell that the ECO adds has a name that
 starts with ``spare_``. A group is ``spare_g<NN>``, its cells are
