@@ -28,6 +28,12 @@ set ::clock_tree_built 1
 read_sdc $::env(WCB_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The scan enable's hold is reported before the swaps and then left out.
+# Sign-off holds scan_en constant in both modes, its tree has no slower flavour
+# to take, and its miss would otherwise set the floor for every setup swap.
+report_checks -path_delay min -from [get_ports scan_en] -digits 1 > $::env(REPORTS_DIR)/5_4_eco_scan_en_hold.rpt
+set_false_path -hold -from [get_ports scan_en]
+
 proc worst { min_max } {
   set worst 1e30
   foreach corner $::env(CORNERS) {
@@ -80,8 +86,15 @@ proc repair { min_max margin other other_margin direction } {
   set floor [expr { min([worst $other], $other_margin) }]
   set swaps 0
   set refused [dict create]
+  set stuck [dict create]
   for { set round 0 } { $round < 500 } { incr round } {
-    set path [lindex [find_timing_paths -path_delay $min_max -slack_max $margin] 0]
+    set path ""
+    foreach candidate [find_timing_paths -path_delay $min_max -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+      if { ![dict exists $stuck [get_full_name [get_property $candidate endpoint]]] } {
+        set path $candidate
+        break
+      }
+    }
     if { $path == "" } {
       break
     }
@@ -111,9 +124,11 @@ proc repair { min_max margin other other_margin direction } {
       puts "eco: [$inst getName] [$master getName] -> [$next getName]"
       break
     }
+    # A path with nothing left to swap is set aside, and the next one is taken.
     if { !$swapped } {
-      puts "eco: no $direction flavour left on the path to [get_full_name [get_property $path endpoint]]"
-      break
+      set endpoint [get_full_name [get_property $path endpoint]]
+      puts "eco: no $direction flavour left on the path to $endpoint"
+      dict set stuck $endpoint 1
     }
   }
   puts "eco: $swaps swaps to a $direction flavour"
