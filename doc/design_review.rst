@@ -499,7 +499,10 @@ Coverage status
 Where each case stands now. Bench runs are named by their plusargs, and
 the Bali-WCB verification plan says what each checks. "Passes" means the
 run passed on the current RTL in the sign-off's bench check (run
-``bench-2`` and later in ``runs/``).
+``bench-2`` and later in ``runs/``, last in ``release-2.0``). Since release
+2.0 the sources hold release 1.1's reset outcome and the reset-window
+cases, and ``+test=resets`` passes on the RTL now in ``rtl/``. The failing
+copies named below were made from release 1.1's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -598,13 +601,13 @@ run passed on the current RTL in the sign-off's bench check (run
        sets ``QUIESCE`` right after ``rst_n`` did not catch that copy, the
        clear-and-set and ``presetn`` subcases did
    * - RW-2
-     - ``+test=resets`` (release 1.2)
+     - ``+test=resets``
      - passes on release 1.1's RTL; a copy whose counter snapshots survive
        ``presetn`` fails (the first read returned 17, expected 0)
    * - RW-3
      - ``+test=resets``
      - passes on release 1.1's RTL; a copy without the fix fails (16 lines
-       left twice). The release 1.2 case for a flush lost to ``presetn``
+       left twice). The case for a flush lost to ``presetn``
        fails on that copy too (four lines closed by the lost flush). It
        stops ``clk`` to lose the word, and a ``presetn`` inside the
        ``FLUSH`` write's own access is not tested
@@ -612,9 +615,9 @@ run passed on the current RTL in the sign-off's bench check (run
      - ``+test=resets``
      - passes on release 1.1's RTL; a copy without the fix fails in 4 of
        the 6 phases with ``STATUS`` read every 3 ``pclk`` cycles, and in all
-       6 phases from both starts with the release 1.2 back-to-back reads
+       6 phases from both starts with the back-to-back reads
    * - RW-5
-     - ``+test=resets`` (release 1.2)
+     - ``+test=resets``
      - passes on release 1.1's RTL; a copy in which a short ``rst_n``
        opens the ports without a ``CTRL`` write fails (5 mismatches), and
        so does a copy in which that write sends no word (3 mismatches)

@@ -849,14 +849,13 @@ site falls on a strap of its own rail. Each site contacts one M9 strap at three 
 (section Supply interface) and in ``signoff/wcb.toml`` as
 ``power.sources``. They are fixed, so the drop is met by the grid alone.
 
-At the workload the block draws 47.3 mW (run ``full-r2``), so each rail
-carries 67.6 mA. The 15 mW of the ten macros (21.4 mA) is drawn along the
-south edge, in about a quarter of the core, under the southern row of
-``VSS`` sites and on top of the southern row of ``VDD`` sites. The
-specification's 3% is 21 mV on each rail, taken as sign-off takes it: the
-typical corner's 0.7 V and the workload's power at that corner. At the SS
-corner's 0.63 V the same 3% would be 18.9 mV. We share the 21 mV out as
-follows.
+The requirements judge the drop at SS (0.63 V, 100 C), and sign-off takes
+the workload's power at that corner. There the block draws 42.7 mW (run
+``release-2.0``), so each rail carries 67.7 mA. The 15 mW of the ten macros
+(23.9 mA) is drawn along the south edge, in about a quarter of the core,
+under the southern row of ``VSS`` sites and on top of the southern row of
+``VDD`` sites. The specification's 3% is 18.9 mV of 0.63 V on each rail,
+and we share it out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -879,7 +878,7 @@ follows.
      - 4 mV
      - distance from a cell to the nearest M5 strap, 28 ohm/um of rail
    * - margin
-     - 5 mV
+     - 2.9 mV
      - placement and power of a later run
 
 .. list-table::
@@ -1003,9 +1002,12 @@ is left, outside the macros as well as over them:
 
 Global routing had no overflow with either grid.
 
-On the first routed block with this grid (run ``full-r3``) sign-off reads
-1.35% (9.48 mV) on ``VSS`` and 1.41% (9.89 mV) on ``VDD``, so 11 mV of each
-rail's 21 mV is left. The estimate on that block splits the worst ``VDD``
+On the first routed block with this grid (run ``full-r3``) sign-off read
+9.48 mV on ``VSS`` and 9.89 mV on ``VDD`` at the typical corner. At SS
+sign-off reads 1.24% (7.83 mV) on ``VSS`` and 1.71% (10.80 mV) on ``VDD``
+(run ``release-2.0``), so 8.1 mV of the 18.9 mV is left on ``VDD``, the
+worse rail, whose peak lies beside the macro row's clock buffer
+(``clkbuf_macro_7``). The estimate on that block splits the worst ``VDD``
 drop into 4.8 mV in M9 and M8, 0.3 mV in the vias and M7, 1.0 mV in M5 and
 M6 and 4.0 mV in the rails, each within its budget.
 

@@ -178,6 +178,17 @@ with extracted parasitics, over both modes and all corners.
      - 0 in the router; deck passes on its draw
      - 61,861 counted and 780 spares, 9,704 um2; 780 added, 1,133 nets
        rerouted
+   * - ``release-2.0``
+     - 2555a83, round-robin close pick and release 1.1's reset outcome
+     - whole flow from RTL in the development checkout, ``make signoff``
+       with ``--record``, views, read-back and ``signoff run --release``;
+       SIGNOFF PASS, power and drop at SS
+     - +5.1
+     - 0
+     - +2.9 at FF
+     - 0
+     - 0 in the router; deck passes on 50 of 247 windows
+     - 62,246 counted, 9,641 um2
 
 Power-grid trials, drop estimates on ``full-r2``'s placement and power
 (sign-off read 38.0 mV on ``VSS`` and 26.1 mV on ``VDD`` for that run):
@@ -238,12 +249,13 @@ Sign-off runs with ``--only`` on the RTL:
 Each run that decided something has a record of its own under its name
 (synth-s64, place-r2, place-r6, cts-trial1, cts-trial2, full-r1,
 cts-trial3, full-r2, bench-mutants, grid-trial1, full-r3, full-r4,
-release-1.0, eco1, release-1.1, eco2), and own-checks lists the
+release-1.0, eco1, release-1.1, eco2, release-2.0), and own-checks lists the
 bad inputs on which each own check was seen to fail. ``layout.png`` and
 ``place_congestion.png`` are from place-r6; ``full-r2_*.png`` are the final
-report's pictures of full-r2, scaled down with ImageMagick. ``signoff.csv``
-holds the figures that ``signoff run --record`` wrote for full-r4, which
-release-1.0's ``--record`` wrote again unchanged.
+report's pictures of full-r2, scaled down with ImageMagick. The ``wcb``
+rows of ``signoff.csv`` held release 1.0's figures (``--record`` of
+full-r4, written again unchanged by release-1.0) until release-2.0 wrote
+its own.
 ``full-r4_routing.png``, ``full-r4_congestion.png``,
 ``release-1.0_routing.png`` and ``release-1.0_congestion.png`` are the final
 databases' pictures (``flow/save_layout.tcl``), scaled down with
@@ -261,3 +273,7 @@ wrote for the ECO's database within ``make signoff`` of run
 spare cells in green (``make eco2-images``, ``flow/eco1_image.tcl``), scaled
 down with ImageMagick. The ``wcb_eco2`` rows of ``signoff.csv`` are the
 figures that ``--record`` wrote for that database in run ``eco2``.
+``release-2.0_routing.png`` and ``release-2.0_congestion.png`` are
+release 2.0's final database (``make final-images``), scaled down with
+ImageMagick. The ``wcb`` rows of ``signoff.csv`` are the figures that
+``--record`` wrote for release 2.0 in run ``release-2.0``.
