@@ -36,10 +36,10 @@ is also one of 0.192 um.
 Supply interface
 ----------------
 
-The block has one supply pair, ``VDD`` at 0.7 V and ``VSS``. Its pins are
-the M9 straps of its power mesh, 2 um wide and running north to south over
-the whole core. Each rail has a strap every 7.2 um, and the two rails
-alternate 3.6 um apart. The chip must feed each rail at the sites below,
+The block has one supply pair, ``VDD`` at 0.7 V nominal and ``VSS``. Its
+pins are the M9 straps of its power mesh, 2 um wide and running north to
+south over the whole core. Each rail has a strap every 7.2 um, and the two
+rails alternate 3.6 um apart. The chip must feed each rail at the sites below,
 which the block's static drop was designed and signed off against. Each
 site is a pad about 14 um long and at least as wide as the strap, which
 contacts the strap at three 1.6 um squares 6 um apart (the top ``VDD`` row
@@ -72,18 +72,22 @@ the abstract blocks M9 and there is nothing to contact. The chip leaves out
 those three ``VDD`` bumps over each instance. A finer chip grid may feed
 more straps, which only lowers the block's drop.
 
-At the sustained workload the block draws 47.5 mW, or 67.9 mA on each rail
-(run ``release-1.1``, static analysis at TT as sign-off runs it, each
-register-file macro taken as the specification's 1.5 mW). Run
-``release-1.1`` is the release build: its ``make signoff`` and its
-``signoff run --release`` gave the same figures. That is
-5.7 mA a ``VDD`` site and 8.5 mA a ``VSS`` site on average. The macro row
-along the south edge draws 15 mW of it, so the sites nearest that row
-carry more than the average. The specification's 3% of static
-drop (21 mV on each rail) is the block's own, from these feed points to the
-cell pins, and sign-off reads 9.5 mV on ``VSS`` and 9.9 mV on ``VDD`` with
-these feed points (run ``release-1.1``). The drop in the bumps, the package and
-the chip's grid above the feed points is the chip's, and comes on top.
+Sign-off judges power and static drop at the SS corner (0.63 V, 100 C).
+At the sustained workload the block draws 42.7 mW there, or 67.7 mA on
+each rail (run ``release-2.0``, static analysis as sign-off runs it, each
+register-file macro taken as the specification's 1.5 mW). That is 5.6 mA a
+``VDD`` site and 8.5 mA a ``VSS`` site on average. The macro row along the
+south edge draws 15.05 mW of it, so the sites nearest that row carry more
+than the average. Leakage is 0.98 mW of the total and the clock network
+8.80 mW.
+
+The specification's 3% of static drop is 18.9 mV of 0.63 V on each rail.
+It is the block's own budget, from these feed points to the cell pins.
+Sign-off reads 7.83 mV (1.24%) on ``VSS`` and 10.8 mV (1.71%) on ``VDD``
+with these feed points (run ``release-2.0``). The worst drop is at
+(163.89, 11.88) um on ``VSS`` (``clkbuf_leaf_395_clk_regs``) and at
+(163.89, 27.81) um on ``VDD`` (``clkbuf_macro_7``). The drop in the bumps, the package and the chip's
+grid above the feed points is the chip's, and comes on top.
 
 Clock entry
 -----------
@@ -107,7 +111,7 @@ and every crossing between them is synchronized inside the block, so the
 two clocks need no balance against each other. The timing models carry the
 block's clock tree path in every arc (see Timing models).
 
-The figures below are those of run ``release-1.1`` in ``func`` mode,
+The figures below are those of run ``release-2.0`` in ``func`` mode,
 read by the block's own clock check with the routed parasitics and the
 late derate. Insertion is the latest arrival at a register or macro clock
 pin, and the mean arrival is the one that the port delays count from. Skew
@@ -128,53 +132,53 @@ register within 47 ps (5% of the period) of the mean.
      - port register offset (ps)
    * - ``clk``
      - SS, 0.63 V, 100 C
-     - 279.1
-     - 249.8
-     - 55.4
-     - 14.0
+     - 277.6
+     - 250.4
+     - 53.0
+     - 18.9
    * - ``clk``
      - TT, 0.70 V, 25 C
-     - 215.1
-     - 193.9
-     - 42.8
-     - 10.6
+     - 213.3
+     - 194.6
+     - 39.6
+     - 15.2
    * - ``clk``
      - FF, 0.77 V, 0 C
-     - 180.6
-     - 164.0
-     - 35.9
-     - 9.1
+     - 179.1
+     - 164.7
+     - 32.8
+     - 14.3
    * - ``pclk``
      - SS, 0.63 V, 100 C
-     - 107.9
-     - 101.8
-     - 9.7
-     - 1.4
+     - 104.6
+     - 102.3
+     - 3.8
+     - 2.3
    * - ``pclk``
      - TT, 0.70 V, 25 C
-     - 82.1
+     - 79.2
      - 76.8
-     - 9.0
-     - 1.2
+     - 3.9
+     - 2.4
    * - ``pclk``
      - FF, 0.77 V, 0 C
-     - 68.5
-     - 63.5
-     - 8.8
-     - 1.4
+     - 65.8
+     - 63.3
+     - 4.2
+     - 2.5
 
 The constraints take the port delays from the clock pin of the register
 nearest the mean arrival that the sign-off tool's clock-arrival helper
-measures, without derates. Sign-off reads that mean as 233.5 ps at SS,
-181.5 ps at TT and 153.7 ps at FF for ``clk``, and 94.8, 71.7 and 59.4 ps
-for ``pclk`` (run ``release-1.1``). These are the arrivals that the chip's
+measures, without derates. Sign-off reads that mean as 234.0 ps at SS,
+182.0 ps at TT and 154.3 ps at FF for ``clk``, and 95.3, 71.7 and 59.2 ps
+for ``pclk`` (run ``release-2.0``). These are the arrivals that the chip's
 spine balances against its own registers. The table's means are the
 block's own check's, late-derated and taken over the registers' clock pins,
 and read 10 to 16 ps higher for ``clk``.
 
 ``clk`` reaches 12,260 sinks (12,240 registers and the 20 clock pins of the
 ten macros) and ``pclk`` 319 registers. The earliest ``clk`` arrival is at
-a macro's write clock (``u_line_buffer.u_data_b0_l0.u_macro/wclk``), 223.7 ps
+a macro's read clock (``u_line_buffer.u_data_b0_l2.u_macro/rclk``), 224.7 ps
 at SS. The figures are the same in ``shift`` mode.
 
 Ports
@@ -385,17 +389,15 @@ Software drains the block before a reset of ``rst_n`` alone:
    running.
 4. Clear ``CTRL.QUIESCE`` once traffic may resume.
 
-From release 1.1 the ring ingress and the AXI slave stay closed after
-step 3 until the ``clk`` domain has loaded the configuration again, and
-the still-set ``QUIESCE`` then keeps them closed until the clearing of
-step 4 arrives. The ring stop and the fabric bridge may present stores
-and AXI writes at any time after the reset. Snoops, fence acknowledges
-and B responses are handled from the first cycle after it. ``pclk`` must
-run from the start of ``rst_n`` until the configuration has arrived,
-because the APB side sends it once it sees ``STATUS.CLK_RUN`` rise.
-Release 1.0 opened both ports for a few cycles after the reset, with the
-``clk`` domain's reset value of ``QUIESCE``, and there the ring stop and
-the fabric bridge had to hold back until ``STATUS.CFG_PENDING`` read 0.
+The ring ingress and the AXI slave stay closed after step 3 until the
+``clk`` domain has loaded the configuration again, and the still-set
+``QUIESCE`` then keeps them closed until the clearing of step 4 arrives.
+The ring stop and the fabric bridge may present stores and AXI writes at
+any time after the reset. Snoops, fence acknowledges and B responses are
+handled from the first cycle after it. ``pclk`` must run from the start of
+``rst_n`` until the configuration has arrived, because the APB side sends
+it once it sees ``STATUS.CLK_RUN`` rise. Release 1.0 opened both ports for
+a few cycles after the reset, and this block does not.
 
 While ``QUIESCE`` is set, ``ring_in_ready`` is low for every core and no
 new AW is accepted on the AXI slave. Snoops are still accepted and
@@ -450,43 +452,23 @@ each macro at the specification's 1.5 mW.
 Spare cells
 -----------
 
-From release 1.2 the block carries 60 groups of spare cells for metal-only
-changes, 780 cells in all (Bali-WCB plan, section Spare cells). Each group
-holds two scan flops, a clock gate, NAND2, NOR2, AOI22, OAI22 and XOR2
-gates, two inverters and a buffer, all LVT, with its own TIEHI and TIELO.
-Every spare input is tied, every spare output is open, and the spare flops
-are on no scan chain and their clock pins rest low. The spares draw only
-leakage, add no pin and no timing arc, and appear in ``wcb.v`` as cells
-named ``spare_*`` whose outputs drive nothing. A chip's LVS sees them as
-ordinary cells.
-
-A later metal-only release keeps release 1.2's base layers: the same cells
-in the same places, fill included. Its GDS differs from release 1.2's only
-in the metal and via layers, so the chip's base masks stay as they are. Its
-views change where the change reaches a port.
+Release 2.0 carries no spare cells. The spare-cell plan (Bali-WCB plan,
+section Spare cells) was made for release 1.1's layout, so a metal-only
+change of release 2.0 would need spares placed in its own layout first.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the routed
-database of release 1.2's spare-cell stage (``build/eco2/.../6_final.odb``)
-and from the GDS and SPEF that the same stage writes beside it. Release
-1.1's views are built by ``make views
-VIEWS_DB=build/eco1/flow/results/asap7/wcb/base/6_final.odb`` and release
-1.0's by ``make views VIEWS_DB=build/flow/results/asap7/wcb/base/6_final.odb``.
-No views of release 1.2 have been built yet. A missing
-database sends make to that stage first. Every view is made again when the
-database's content changes. The figures in this section are those of
-release 1.1's views (run ``release-1.1``). The ECO kept every port, pin
-shape, pin order and the outline of release 1.0 (sign-off's frozen check),
-so the abstract and the pin tables hold for both releases.
-
-Against release 1.0's views the largest changes in the tables below are
-at the APB ports. Setup of ``apb_psel`` is 6.5 ps higher at SS and its hold
-4.0 ps lower, and the clock to output of ``apb_prdata[0]`` is up to 5.2 ps
-later. Every other figure of the Read-back tables moved by at most 2.3 ps,
-and the models' clock tree paths and the block's own clock insertion and
-skew by at most 0.5 ps.
+database of the flow, ``build/flow/results/asap7/wcb/base/6_final.odb``,
+and from the GDS and SPEF that the final stage writes beside it. A missing
+database sends make to that stage first, and every view is made again when
+the database's content changes. The figures in this section are those of
+release 2.0's views (run ``release-2.0``). Release 2.0 keeps the outline,
+the pins and their order, the power grid and the feed sites of the earlier
+releases, so the abstract, the pin tables and the supply sites above hold
+unchanged. Release 1.0 is built at commit 00d759c and release 1.1 by
+``make eco1`` at commit a922462, each with the views of its own commit.
 
 .. list-table::
    :header-rows: 1
@@ -568,12 +550,13 @@ Abstract
 ~~~~~~~~
 
 The abstract blocks every layer from M1 to M9 over the extent that the
-block occupies on it, from 0.913 um above the south edge to the north edge,
+block occupies on it, from 0.679 um above the south edge to the north edge,
 so the top routes nothing across the block and reaches the pins from the
-edge. The strip below 0.913 um holds no shape of the block. The pin shapes lie inside the M4 to M6
-blockage at the edge, as OpenROAD writes them. The build compares the
-layers of every pin in the abstract with the database, and stops on a
-difference, on a signal pin off M4 to M6, or on a supply pin off M9.
+edge. The strip below 0.679 um holds no shape of the block. The pin shapes
+lie inside the M4 to M6 blockage at the edge, as OpenROAD writes them. The
+build compares the layers of every pin in the abstract with the database,
+and stops on a difference, on a signal pin off M4 to M6, or on a supply pin
+off M9.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -614,50 +597,50 @@ as follows (rise / fall, ps), with the clock pins' capacitance.
      - pin capacitance (fF)
    * - ``clk``
      - ``wcb_slow``
-     - 187.1 / 201.6
-     - 244.7 / 264.0
-     - 8.91
+     - 187.3 / 202.1
+     - 243.1 / 262.3
+     - 9.15
    * - ``clk``
      - ``wcb_typical``
-     - 148.4 / 156.3
-     - 193.0 / 202.7
-     - 9.10
+     - 149.1 / 157.3
+     - 191.2 / 201.0
+     - 9.34
    * - ``clk``
      - ``wcb_fast``
-     - 127.1 / 131.8
-     - 164.3 / 170.1
-     - 9.40
+     - 128.0 / 133.0
+     - 162.9 / 170.3
+     - 9.64
    * - ``pclk``
      - ``wcb_slow``
-     - 72.8 / 79.9
-     - 85.4 / 92.5
-     - 5.49
+     - 73.9 / 81.0
+     - 81.2 / 88.3
+     - 5.93
    * - ``pclk``
      - ``wcb_typical``
-     - 57.1 / 59.7
-     - 68.0 / 70.8
-     - 5.59
+     - 58.4 / 61.0
+     - 64.6 / 67.5
+     - 6.03
    * - ``pclk``
      - ``wcb_fast``
-     - 48.3 / 49.0
-     - 58.3 / 59.5
-     - 5.74
+     - 49.7 / 50.5
+     - 55.4 / 56.6
+     - 6.18
 
 The port budgets count from the sign-off mean arrival under Clock entry
-(233.5 ps for ``clk`` at SS), which lies between the minimum and maximum
+(234.0 ps for ``clk`` at SS), which lies between the minimum and maximum
 paths. A chip tree that balances the block to the maximum path clocks the
-block's port registers 16 to 31 ps early against the chip's registers (SS
-30.5, TT 21.3, FF 16.4 ps for ``clk``). The chip's timing with the models
+block's port registers 16 to 28 ps early against the chip's registers (SS
+28.3, TT 19.0, FF 16.0 ps for ``clk``). The chip's timing with the models
 shows that at the ports, but the spine should balance to the mean arrival.
 
 The models also carry a setup arc of ``rst_n`` against ``clk`` and of
-``presetn`` against ``pclk`` (-149.8 and -41.4 ps at SS, rising), from the
+``presetn`` against ``pclk`` (-161.8 and -15.7 ps at SS, rising), from the
 paths to the first synchronizer stages, and no hold arc. They are not real
 constraints. Each reset is asynchronous, and the top bounds it as the
 block's constraints do (at most 700 ps from the ``rst_n`` pin and 3 ns from
 ``presetn`` to the synchronizers, hold cut) or cuts it. ``scan_en`` has no
 arc. ``VDD`` and ``VSS`` appear in the models as plain inputs without arcs,
-and the models' area (11,880.2 um2) is not the block's outline, which the
+and the models' area (11,933.0 um2) is not the block's outline, which the
 abstract gives.
 
 The models contain neither the block's uncertainty nor its derates. On the
@@ -681,7 +664,7 @@ all. ``scripts/views/readback_compare.py`` then compares each corner's
 model with the block: it fails if a port is timed on one side only, or if
 setup or hold differ by more than 0.5 ps, and it reports the differences of
 clock to output. The figures below are from the views of run
-``release-1.1``.
+``release-2.0``.
 
 .. list-table:: Inputs: setup and hold against the clock at the block's ``clk`` or ``pclk`` pin, equal in model and block (ps)
    :header-rows: 1
@@ -695,70 +678,70 @@ clock to output. The figures below are from the views of run
      - hold FF
    * - ``ring_in_valid``
      - ``clk``
-     - 73.9
-     - 147.0
-     - 0.2
-     - 107.3
+     - 77.9
+     - 126.3
+     - 9.8
+     - 98.9
    * - ``ring_in_data[0]``
      - ``clk``
-     - -71.1
-     - 104.5
-     - -76.2
-     - 98.6
+     - -87.9
+     - 120.5
+     - -85.0
+     - 107.1
    * - ``ring_snp_valid``
      - ``clk``
-     - 193.3
-     - 112.6
-     - 51.1
-     - 98.4
+     - 194.6
+     - 110.0
+     - 60.0
+     - 96.3
    * - ``ring_out_ready``
      - ``clk``
-     - 201.9
-     - 59.4
-     - 113.4
-     - 68.2
+     - 176.5
+     - 83.9
+     - 85.7
+     - 75.8
    * - ``s_axi_awvalid``
      - ``clk``
-     - -96.7
-     - 134.5
-     - -87.2
-     - 112.2
+     - -82.7
+     - 121.0
+     - -82.2
+     - 106.6
    * - ``s_axi_wdata[0]``
      - ``clk``
-     - -94.3
-     - 129.1
-     - -89.0
-     - 112.0
+     - -78.6
+     - 112.8
+     - -83.3
+     - 106.3
    * - ``m_axi_wready``
      - ``clk``
-     - 149.8
+     - 140.1
+     - 85.0
      - 85.3
-     - 124.7
-     - 78.5
+     - 78.1
    * - ``m_axi_bvalid``
      - ``clk``
-     - -73.5
-     - 122.4
-     - -77.7
-     - 102.8
+     - -119.5
+     - 154.7
+     - -92.8
+     - 115.9
    * - ``apb_psel``
      - ``pclk``
-     - 290.2
-     - -54.2
-     - 132.7
-     - -6.8
+     - 258.9
+     - -42.2
+     - 128.9
+     - -4.9
    * - ``scan_in[0]``
      - ``clk``
-     - -48.8
-     - 88.8
-     - -65.7
-     - 89.3
+     - -54.2
+     - 93.5
+     - -71.2
+     - 95.3
    * - ``scan_in[15]``
      - ``pclk``
-     - 46.0
-     - -15.4
-     - 13.0
-     - 7.8
+     - 68.8
+     - -37.6
+     - 21.7
+     - -0.6
 
 .. list-table:: Outputs: clock to output at 10 fF, latest / earliest (ps)
    :header-rows: 1
@@ -772,70 +755,70 @@ clock to output. The figures below are from the views of run
      - block FF
    * - ``ring_in_ready[0]``
      - ``clk``
-     - 386.5 / 375.7
-     - 391.4 / 363.5
-     - 231.5 / 230.4
-     - 236.8 / 227.6
+     - 379.1 / 368.0
+     - 382.7 / 356.7
+     - 228.9 / 228.3
+     - 231.7 / 223.7
    * - ``ring_snp_ready``
      - ``clk``
-     - 406.8 / 398.2
-     - 407.3 / 376.9
-     - 249.4 / 248.2
-     - 249.9 / 236.0
+     - 412.6 / 403.7
+     - 413.1 / 382.5
+     - 251.8 / 250.6
+     - 252.3 / 238.3
    * - ``ring_out_valid``
      - ``clk``
-     - 395.3 / 388.7
-     - 398.7 / 369.9
-     - 239.3 / 238.0
-     - 242.0 / 230.2
+     - 404.8 / 400.4
+     - 407.5 / 381.4
+     - 243.8 / 242.6
+     - 246.0 / 233.9
    * - ``s_axi_awready``
      - ``clk``
-     - 404.2 / 403.5
-     - 406.9 / 388.9
-     - 243.6 / 242.3
-     - 245.8 / 235.1
+     - 489.9 / 485.1
+     - 491.4 / 468.7
+     - 283.0 / 281.9
+     - 284.3 / 273.9
    * - ``s_axi_bvalid``
      - ``clk``
-     - 402.3 / 390.7
-     - 410.4 / 377.5
-     - 240.7 / 239.0
-     - 250.0 / 237.6
+     - 440.6 / 425.3
+     - 444.1 / 408.6
+     - 257.7 / 256.0
+     - 260.6 / 249.1
    * - ``m_axi_awvalid``
      - ``clk``
-     - 381.3 / 371.9
-     - 383.5 / 355.8
-     - 231.8 / 230.2
-     - 233.5 / 222.3
+     - 369.3 / 361.9
+     - 371.8 / 347.0
+     - 224.7 / 223.8
+     - 226.8 / 216.7
    * - ``m_axi_wvalid``
      - ``clk``
-     - 398.9 / 384.5
-     - 406.7 / 374.5
-     - 243.5 / 241.9
-     - 254.2 / 243.0
+     - 398.1 / 383.5
+     - 405.2 / 371.9
+     - 243.2 / 241.4
+     - 252.3 / 240.6
    * - ``apb_pready``
      - ``pclk``
-     - 246.3 / 238.7
-     - 247.0 / 227.8
-     - 135.6 / 135.6
-     - 136.3 / 130.3
+     - 258.7 / 252.3
+     - 259.3 / 241.6
+     - 141.2 / 141.2
+     - 141.9 / 136.1
    * - ``apb_prdata[0]``
      - ``pclk``
-     - 226.9 / 221.9
-     - 228.7 / 212.9
-     - 127.4 / 126.7
-     - 129.0 / 122.8
+     - 231.0 / 227.9
+     - 231.8 / 218.8
+     - 130.1 / 129.5
+     - 130.9 / 125.3
    * - ``scan_out[0]``
      - ``clk``
-     - 372.7 / 371.6
-     - 373.5 / 361.9
-     - 225.5 / 224.5
-     - 226.3 / 219.5
+     - 353.8 / 351.9
+     - 354.5 / 340.3
+     - 223.3 / 222.9
+     - 224.1 / 216.4
    * - ``scan_out[15]``
      - ``pclk``
-     - 275.9 / 270.8
-     - 276.7 / 262.7
-     - 156.8 / 155.9
-     - 157.5 / 151.6
+     - 273.8 / 268.5
+     - 274.6 / 260.1
+     - 154.3 / 153.7
+     - 155.0 / 149.4
 
 Over all ports the comparison gives:
 
@@ -849,16 +832,16 @@ Over all ports the comparison gives:
      - earliest clock to output, model minus block
    * - SS
      - equal to 0.0 ps
-     - -8.1 (``s_axi_bvalid``) to -0.4 ps
-     - +7.9 to +21.3 ps (``ring_snp_ready``)
+     - -7.9 (``s_axi_bid[0]``) to -0.4 ps
+     - +5.7 to +21.2 ps (``ring_snp_ready``)
    * - TT
      - equal to 0.0 ps
-     - -9.0 (``m_axi_wvalid``) to -0.4 ps
-     - +1.9 to +15.6 ps (``ring_snp_ready``)
+     - -8.5 (``s_axi_bid[0]``) to -0.4 ps
+     - +0.8 to +15.5 ps (``ring_snp_ready``)
    * - FF
      - equal to 0.0 ps
-     - -10.7 (``m_axi_wvalid``) to -0.4 ps
-     - -2.1 to +12.2 ps (``ring_snp_ready``)
+     - -9.6 (``s_axi_bid[0]``) to -0.4 ps
+     - -2.9 to +12.3 ps (``ring_snp_ready``)
 
 52 ports have no arc on either side: the 33 constant outputs and 19 unread
 inputs that the sign-off configuration allows, each with its reason (fixed
@@ -867,29 +850,30 @@ bits with no register field, ``apb_paddr[1:0]``, ``apb_pwdata[31:16]`` and
 ``s_axi_wlast``). The differences of clock to output have
 these reasons:
 
-- Latest clock to output: the model is up to 10.7 ps earlier than the
+- Latest clock to output: the model is up to 9.6 ps earlier than the
   block. With no load at the pin the two agree exactly (on release 1.0's
   views ``m_axi_wvalid`` read 374.1 ps on both sides at SS, and four other
-  outputs read so). The model adds the top's load at the
-  output of the port buffer as a lumped capacitance and leaves out the
-  resistance of the wire between that buffer and the pin. Where the buffer
-  stands far from its pin, the block's delay grows more with the load:
-  ``m_axi_wvalid``'s port buffer drives 11.0 fF at no load, and is 7.8 ps
-  later in the block than in the model at SS and 10.7 ps at FF. Its wire
-  delay to the pin read 13.4 ps on release 1.0's views, where the net
-  carried 11.2 fF. A top's setup on paths from these outputs is therefore
-  optimistic by up to 11 ps at 10 fF, and by more at larger loads, so the
-  top keeps that margin on them or times them flat.
-- Earliest clock to output: the model is up to 21.3 ps later than the
-  block at SS and 12.2 ps at FF. A model has one table for each output
+  outputs read so). The model adds the top's load at the output of the
+  port buffer as a lumped capacitance and leaves out the resistance of the
+  wire between that buffer and the pin. Where the buffer stands far from
+  its pin, the block's delay grows more with the load. The SPEF gives the
+  net from the port buffer of ``s_axi_bid[0]`` 11.4 fF, and that output is
+  7.9 ps later in the block than in the model at SS and 9.6 ps at FF. On
+  release 1.0's views the wire delay of ``m_axi_wvalid`` from its buffer to
+  the pin read 13.4 ps, with 11.2 fF on the net. A top's setup on paths
+  from these outputs is therefore optimistic by up to 10 ps at 10 fF, and
+  by more at larger loads, so the top keeps that margin on them or times
+  them flat.
+- Earliest clock to output: the model is up to 21.2 ps later than the
+  block at SS and 12.3 ps at FF. A model has one table for each output
   edge, filled from the latest arrival of that edge. The block's early
   analysis takes the smaller slews at every pin: the clock reaches
   ``ring_out_valid_reg`` about 8 ps earlier (203.5 against 211.5 ps at SS
   on release 1.0's views), and the opposite output edge is faster, so the
-  earliest arrival is 369.9 ps against the model's 388.7 ps. A top's hold
-  check on paths from these outputs is therefore optimistic by up to
-  12.2 ps at FF and 21.3 ps at SS, and the top must keep that margin on
-  them or time them flat.
+  earliest arrival of ``ring_out_valid`` is 381.4 ps against the model's
+  400.4 ps at SS. A top's hold check on paths from these outputs is
+  therefore optimistic by up to 12.3 ps at FF and 21.2 ps at SS, and the
+  top must keep that margin on them or time them flat.
 - With ideal clocks at the top, OpenSTA takes the model's clock tree path
   off every arc. The top must propagate its clocks to read the figures
   above.
@@ -903,8 +887,8 @@ corner. The flow's final stage writes it with that rule set, and the views
 take it unchanged. The per-corner names are links to the same file, so the
 wire resistance and capacitance do not follow the corner.
 
-Read with ``wcb.v``, the SPEF leaves 347 drivers unannotated, and none of
-them has a load: the outputs of 318 dummy load cells of the clock tree, the
+Read with ``wcb.v``, the SPEF leaves 330 drivers unannotated, and none of
+them has a load: the outputs of 301 dummy load cells of the clock tree, the
 19 unread inputs, and ten read-data bits of one register file
 (``u_release.u_order.u_macro``) that the design does not use.
 
@@ -931,14 +915,20 @@ Known limits
   does not change them.
 - The per-corner SPEF names carry one extraction, as described under
   Parasitics.
-- The models' latest clock to output is up to 10.7 ps early and their
-  earliest up to 21.3 ps late against the block's own timing, as given
+- The models' latest clock to output is up to 9.6 ps early and their
+  earliest up to 21.2 ps late against the block's own timing, as given
   under Read-back, so a top's setup and hold on paths from the outputs
   need that margin.
-- Hold inside the block has 6.9 ps to spare at FF (from the input
-  ``ring_in_data[230]``), and the worst slew is 5.4 ps under the limit. A
-  top that times the block flat with its own parasitics and derates may
-  read both a few ps worse than the block alone did.
+- Hold inside the block has only 2.9 ps to spare at FF, on the path from
+  ``read_slot[3]_reg`` to the read address ``raddr_in[3]`` of the register
+  file ``u_line_buffer.u_data_b1_l1``. That macro has a typical view only
+  and is timed with a 10% derate, and the flow's timing ECO found no slower
+  flavour left on the path. A top that times the block flat, with its own
+  parasitics and derates, may read this hold a few ps worse than the block
+  alone did. The top must therefore time the block flat and close the path
+  there, or keep that margin for it.
+- The worst slew is 5.9 ps under the limit (314.1 against 320 ps at FF, at
+  ``_088358_/B``). A flat top may read it a few ps worse as well.
 - There is a model of ``func`` mode only. The top times scan shift flat,
   with ``wcb_shift.sdc``, or not at all.
 - The models have no arc for ``scan_en``, and their setup arcs for
@@ -955,13 +945,10 @@ Known limits
   of that name, because the kit has no layout of the register file. The
   chip's stream merge, DRC and LVS see ten empty cells there, as the
   block's sign-off did (it takes them as black boxes with their LEF pins).
-- Sign-off's DRC deck ran on 50 of the die's 247 windows of about 10 um.
-  Thirteen more draws of the same check on release 1.1's layout passed and
-  covered 213 windows together, every window with an ECO cell among them
-  (run ``release-1.1``). The other 34, 26 of them in the three southern
-  rows around the macro row, were not checked by the deck. On release
-  1.0's layout fourteen more draws covered 200 windows (run
-  ``release-1.0``).
+- Sign-off's DRC deck checks its own draw of windows of about 10 um. For
+  release 2.0 the deck ran on 50 of the die's 247 windows, with 0
+  violations (run ``release-2.0``). No further draw of release 2.0's layout
+  is counted in these notes, so the other 197 windows are unchecked here.
 - Only the read-back sessions above have read these views. No chip top
   has, the GDS has not been placed in a chip layout, and the abstract's
   blockages and pins were compared with the block's database only by the

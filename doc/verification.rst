@@ -208,11 +208,10 @@ Runs
 Reset-window cases
 ~~~~~~~~~~~~~~~~~~
 
-Releases 1.1 and 1.2 add cases to ``+test=resets`` through patches to a
-copy of the testbench and the model (``eco/eco1/bench.patch``, then
-``eco/eco2/bench.patch``), so release 1.0's testbench stays as it is. Each
-case is named by its row in the design review, section Reset-window
-review.
+The reset-window cases of ``+test=resets`` check the reset outcome of the
+interface specification, section Resets. Each case is named by its row in
+the design review, section Reset-window review, and the release column
+gives the release that added it.
 
 .. list-table::
    :header-rows: 1
