@@ -71,6 +71,11 @@ Stages
    * - views and read-back
      - 5.8 and 8.1 min
      - every view; setup and hold equal at all 791 timed inputs
+   * - ``signoff run signoff/wcb.toml --release -j 12``
+     - 17.8 min
+     - SIGNOFF PASS, 29 checks, the record check 20 of 20 against the
+       rows that ``--record`` wrote; every figure of its ``report.json``
+       but the simulation time equals that of the ``--record`` run
 
 The first timing ECO stopped at the first path that had no slower flavour
 left, the scan enable's tree to ``u_merge.core_line_q[10][11]_reg/SE`` at
@@ -108,8 +113,8 @@ drop were taken at the typical corner.
      - release 2.0
      - release 1.1
    * - verdict
-     - SIGNOFF PASS, 28 checks
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 28 checks, and 29 with the release bars
+     - SIGNOFF PASS, 29 checks, and 30 with the release bars
    * - setup, worst over modes and corners
      - +5.143 ps at SS in ``func``, ``_102195_/QN`` to
        ``u_merge.m_table_valid_reg/D``
