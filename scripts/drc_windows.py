@@ -25,6 +25,8 @@ def window_of(path, width, height):
     layout.read(path)
     top = layout.top_cell()
     box = None
+    densest = None
+    densest_count = 0
     for number, datatype in VIA_LAYERS:
         index = layout.find_layer(number, datatype)
         if index is None:
@@ -33,6 +35,16 @@ def window_of(path, width, height):
         if extent.empty():
             continue
         box = extent if box is None else box & extent
+        count = sum(1 for _ in top.begin_shapes_rec(index))
+        if count > densest_count:
+            densest, densest_count = extent, count
+
+    # A window with only a few vias on some layer, such as one over a macro,
+    # can leave the layers' extents without a common part. Its most populous
+    # via layer then places it.
+    if (box is None or box.empty()) and densest is not None:
+        print(f"note: {path}: via layers do not overlap, placed by the layer with {densest_count} vias")
+        box = densest
     if box is None or box.empty():
         raise ValueError(f"{path}: no via shape to place the window by")
     centre = box.center()
