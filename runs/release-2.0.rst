@@ -224,6 +224,36 @@ views-readback`` read them back. ``build/views/readback/compare.txt``::
     latest clock to output, model minus block: from -8.5 ps (s_axi_bid[0]) to -0.4 ps (ring_out_data[225])
     earliest clock to output, model minus block: from +0.8 ps (s_axi_bid[0]) to +15.5 ps (ring_snp_ready)
 
+DRC windows beyond sign-off's draw
+----------------------------------
+
+The thirteen seeds that covered the most windows of release 1.1's layout
+were drawn again on release 2.0's GDS: ``signoff run signoff/wcb.toml
+--only drc --seed N -j 1`` with an ``--out`` of its own, eight side by
+side and then five, 31 to 36 minutes each. Every draw passed with 0
+violations, and each noted 50,867 to 53,604 markers in 15 to 17 rules that
+stock blocks break too, which the check does not judge. The draws fall on
+other windows than on release 1.1's layout. ``scripts/drc_windows.py``
+placed two windows (one in the draws of seed 18 and one of seed 21) by
+their most populous via layer, since their via layers had no common extent, and
+counts them together::
+
+    build/signoff/wcb_release/drc: 50 files, 50 windows, 50 new, 50 of 247 so far
+    build/signoff/drc_seed18/drc: 50 files, 50 windows, 41 new, 91 of 247 so far
+    build/signoff/drc_seed21/drc: 50 files, 50 windows, 31 new, 122 of 247 so far
+    build/signoff/drc_seed9/drc: 50 files, 50 windows, 23 new, 145 of 247 so far
+    build/signoff/drc_seed6/drc: 50 files, 50 windows, 13 new, 158 of 247 so far
+    build/signoff/drc_seed33/drc: 50 files, 50 windows, 15 new, 173 of 247 so far
+    build/signoff/drc_seed13/drc: 50 files, 50 windows, 7 new, 180 of 247 so far
+    build/signoff/drc_seed22/drc: 50 files, 50 windows, 11 new, 191 of 247 so far
+    build/signoff/drc_seed32/drc: 50 files, 50 windows, 5 new, 196 of 247 so far
+    build/signoff/drc_seed3/drc: 50 files, 50 windows, 3 new, 199 of 247 so far
+    build/signoff/drc_seed20/drc: 50 files, 50 windows, 2 new, 201 of 247 so far
+    build/signoff/drc_seed7/drc: 50 files, 50 windows, 2 new, 203 of 247 so far
+    build/signoff/drc_seed11/drc: 50 files, 50 windows, 2 new, 205 of 247 so far
+    build/signoff/drc_seed26/drc: 50 files, 50 windows, 2 new, 207 of 247 so far
+    union: 207 of 247 windows
+
 Not checked
 -----------
 
@@ -238,6 +268,8 @@ Not checked
   with ``clk`` stopped or ten cycles ahead of the edge that must see it,
   and sign-off holds it constant in each mode, so neither times it.
 - Sign-off's DRC deck ran on its own draw of 50 of the die's 247 windows.
+  The further draws below are a review of more windows, not sign-off, and
+  40 windows were drawn by none of them.
 - The run was not repeated from a fresh clone. Every stage's inputs are
   committed, and the flow repeats exactly at a pinned thread count
   (runs ``release-1.0`` and ``release-1.1``).

@@ -33,7 +33,7 @@ Release 2.0's figures, from run `release-2.0`, with release 1.1's from run `rele
 | static IR drop at most 3% per rail at SS, 0.63 V, 100 C | VSS 1.24% (7.83 mV), VDD 1.71% (10.80 mV), at SS with 42.66 mW at the workload, each macro at the specified 1.5 mW | not judged at SS; at TT 1.35% and 1.41% (47.50 mW) |
 | slew, capacitance and fanout within the limits | sign-off electrical passes; worst slew 314.1 ps against 320 ps (FF; 302.6 ps at SS) | 314.6 ps (FF; 312.0 ps at SS) |
 | starting utilization 54% | 54.00% of the fixed core | release 1.0's placement (53.87%) |
-| signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 0 router violations; sign-off routing, DRC (its own draw of 50 of 247 windows, 0 violations) and LVS pass | the same, and 13 more DRC draws took in 213 windows |
+| signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 0 router violations; sign-off routing, DRC (its own draw of 50 of 247 windows; 13 more draws took in 207 together, all with 0 violations) and LVS pass | the same, and 13 more DRC draws took in 213 windows |
 | die 1.5:1, fixed at RTL freeze | 185.436 x 123.660 um (22,931 um2), 1.4996:1 (own layout check) | the same |
 | about 48,000 cells (ceiling 96,000) | 58,666 synthesized, 52,282 without buffers and ties (sign-off's size count); 62,246 in the final database | 58,481, 52,110; 61,861 |
 | exactly ten `fakeregfile_64x64`, no `fakeregfile_128x64` | ten, none | ten, none |
@@ -73,7 +73,7 @@ Closed:
 Open:
 
 - Hold at FF has 2.9 ps to spare, on the path from `read_slot[3]_reg` to the read address of register file `u_line_buffer.u_data_b1_l1`, whose timing view is typical only. No threshold-voltage swap lengthens it, and a hold buffer needs an incremental route, which broke nets on this design before (plan, section Timing ECO). A top that times the block flat may read hold inside the block a few ps worse than the block alone. The worst slew is 5.9 ps under its limit (FF).
-- The sign-off DRC deck ran on its own draw of 50 of the die's 247 windows of release 2.0's layout. Further `--seed` draws of release 2.0's layout are not counted here.
+- The sign-off DRC deck ran on its own draw of 50 of the die's 247 windows of release 2.0's layout. Thirteen more draws of the same check (`--seed`) passed with 0 violations and took 207 windows together; 40 windows were not checked by the deck (`runs/release-2.0.rst`).
 - The flow's hold figure on the scan enable's tree reads -8.2 ps at FF against a change of `scan_en` at the clock edge. The interface specification (section Scan) lets the tester change `scan_en` only with `clk` stopped or ten cycles ahead of the edge that must see it, sign-off holds it constant in each mode, and the scan shift testbench asserts that its own stimulus keeps that rule, which is not a proof for the tester.
 - The timing models' latest clock to output is up to 9.6 ps earlier than the block's own at 10 fF (the model leaves out the resistance of the wire from a port buffer to its pin), and their earliest clock to output up to 21.2 ps later at SS and 12.3 ps at FF (one table per edge, from the latest arrival). A top's setup and hold on paths from the outputs need that margin (integration notes, section Read-back).
 - Mutant survivors 0, 10, 20, 24 and 106, with reasons in the verification plan: two affect performance only, two have no port-visible effect, and one (`above_last[1]` stuck at 1) lets slot 1 pass other closes, which no traffic found reaches the 94-cycle bound with.
