@@ -27,9 +27,12 @@ bytes and set their valid bits. A store to any other line address closes
 the open line and opens a new one that holds only that store. A store with
 no strobe set neither opens nor closes a line and changes no byte. When it
 is the last beat of a DMA burst, the burst's response follows the ID's open
-line, or is sent at once when no line of that ID is buffered. With no open
-line but a closed line of the ID buffered, it follows that line, or the
-ID's next line if one opens before that line leaves.
+line. With no open line it follows the ID's last closed line while that line
+is buffered, and is sent at once when no line of the ID is buffered. In both
+cases it follows the ID's next line instead if that line opens first, as it
+always does when the next line's first W beat is accepted in the next cycle,
+or in the cycle after that with no beat accepted between them that waits in
+the port.
 
 A line closes when any of these happens:
 
@@ -49,8 +52,8 @@ A line closes when any of these happens:
   which takes one or two cycles: it comes at most 94 cycles later than it
   would with no other close due. A new ``IDLE_TIME`` applies to a line from
   its next merge;
-- a DMA line has taken the last beats of 8 bursts, counting a last beat
-  without strobes that follows it;
+- a DMA line carries the responses of 8 bursts, counting those of bursts
+  whose last beat has no strobe and whose response follows the line;
 - software starts a flush.
 
 A closed line is released whole. A core line leaves on the AXI master as

@@ -85,6 +85,14 @@ closes after 64 idle cycles even when ``IDLE_TIME`` is 0, because it may owe
 a response, and a response must never wait on a line that no store will
 close.
 
+A burst whose last beat has no strobe and finds no open line of its ID
+leaves its response as a deferred credit, kept per ID in the merge stage.
+The credit goes to the AXI ingress in a cycle in which the ID has no line
+buffered, no store in the merge stage and no beat at the merge input, one
+ID at a time with the lowest first, and only in cycles in which no released
+line's credit is handed over. A beat of the ID that opens a line before then
+takes the credit into its line's owed count.
+
 Pipeline
 --------
 

@@ -503,14 +503,13 @@ so the sign-off configuration needs no ``[[coverage.exclude]]`` entry. The
 coverage check took 80 s on four cores, about 60 s of it for the
 instrumented build, and the case adds 139 cycles to the axi run.
 
-The specification does not say where the response of an empty last beat
-goes while the only buffered lines of its ID are closed. We take it as
-following the latest of those lines, as the axi run does for a single empty
-burst behind a closed line.
-The RTL holds such responses until that line is freed, or hands them to the
-next line that the ID opens. There they count toward the eight bursts, so
-that line closes in its merge cycle. The model accepts the close, because it
-accepts every early close.
+While the only buffered lines of its ID are closed, the response of an
+empty last beat follows the latest of those lines, or the ID's next line if
+that line opens first (interface specification, section Sources and lines).
+The axi run checks the first for a single empty burst behind a closed line.
+A response handed to the ID's next line counts toward that line's eight
+bursts, so the line closes in its merge cycle when it reaches eight. The
+model accepts the close, because it accepts every early close.
 
 Open points
 -----------
@@ -559,6 +558,16 @@ Open points
   close when their ID opens its second line.
 - "Sent at once" for the B of a burst whose last beat has no strobe has no
   number in the specification. The axi run allows 8 cycles from the beat.
+- No run checks that such a B follows the ID's next line when that line
+  opens first. In the axi run, the bursts sent with nothing of the ID
+  buffered have no further beat of the ID before the B is due. The case at
+  the 8-burst limit opens the ID's next line in the cycle after such a beat
+  while the ID's closed line is held at the ring egress, but it checks only
+  that no B comes while the egress is held and that all eight come after,
+  not which line each B followed. The model requires only that the B comes
+  after the line that held the ID's last store has left, so in random
+  traffic it checks neither that the B is sent at once nor that it waits
+  for the next line.
 - The hit priority allowance of 5 cycles after the snoop follows from the
   match in s+1 and at most 4 cycles from a choice at the release read
   port to the port (a line closed in t is chosen no earlier than t+1 and

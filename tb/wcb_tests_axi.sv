@@ -144,11 +144,13 @@ module wcb_tests_axi;
 
 
   // LAST BEAT WITHOUT STROBES
-  // Such a beat stores nothing. Its B follows the ID's latest buffered line
-  // (the model checks that it comes only after that line has left), and is
-  // sent at once when the ID has nothing buffered. "At once" is taken as
-  // within EmptyBeatBound cycles of the beat, which leaves the two cycles to
-  // the merge stage and the registered B port some room.
+  // Such a beat stores nothing. Its B follows the ID's open line, or its last
+  // closed line while that line is buffered (the model checks that it comes
+  // only after that line has left), and is sent at once when the ID has
+  // nothing buffered, unless the ID's next line opens first. The first task
+  // below sends no further beat of the ID before the B is due. "At once" is
+  // taken as within EmptyBeatBound cycles of the beat, which leaves the two
+  // cycles to the merge stage and the registered B port some room.
   localparam int EmptyBeatBound = 8;
 
   task automatic wait_dma_accepted();

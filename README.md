@@ -6,7 +6,7 @@ Bali-WCB is the posted-write ordering and merge buffer at an I/O ring stop of a 
 
 ## Release 2.0
 
-Release 2.0 is built from RTL by the whole flow. Its design files are those of commit 2555a83, and its figures come from run `release-2.0` (`runs/release-2.0.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in the development checkout with `build/` linked to an empty folder, then `make views`, `make views-readback` and `signoff run signoff/wcb.toml --release`. `make signoff` gave **SIGNOFF PASS** (28 checks) with every own check passing. `signoff run signoff/wcb.toml --release` then gave **SIGNOFF PASS** with 29 checks, the record check 20 of 20 against the rows that `--record` wrote, and nothing pending; every figure of its report but the simulation time equals that of `make signoff`. The commits after 2555a83 add records and documents and change no input of a stage, a view or a check. The run was not repeated from a fresh clone.
+Release 2.0 is built from RTL by the whole flow. Its design files are those of commit 2555a83, and its figures come from run `release-2.0` (`runs/release-2.0.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in the development checkout with `build/` linked to an empty folder, then `make views`, `make views-readback` and `signoff run signoff/wcb.toml --release`. `make signoff` gave **SIGNOFF PASS** (28 checks) with every own check passing. `signoff run signoff/wcb.toml --release` then gave **SIGNOFF PASS** with 29 checks, the record check 20 of 20 against the rows that `--record` wrote, and nothing pending; every figure of its report but the simulation time equals that of `make signoff`. The commits after 2555a83 add records and documents and change no input of a stage or a view; one of them rewords a comment of the testbench. The run was not repeated from a fresh clone.
 
 What changed since release 1.1:
 
@@ -77,6 +77,7 @@ Open:
 - The flow's hold figure on the scan enable's tree reads -8.2 ps at FF against a change of `scan_en` at the clock edge. The interface specification (section Scan) lets the tester change `scan_en` only with `clk` stopped or ten cycles ahead of the edge that must see it, sign-off holds it constant in each mode, and the scan shift testbench asserts that its own stimulus keeps that rule, which is not a proof for the tester.
 - The timing models' latest clock to output is up to 9.6 ps earlier than the block's own at 10 fF (the model leaves out the resistance of the wire from a port buffer to its pin), and their earliest clock to output up to 21.2 ps later at SS and 12.3 ps at FF (one table per edge, from the latest arrival). A top's setup and hold on paths from the outputs need that margin (integration notes, section Read-back).
 - Mutant survivors 0, 10, 20, 24 and 106, with reasons in the verification plan: two affect performance only, two have no port-visible effect, and one (`above_last[1]` stuck at 1) lets slot 1 pass other closes, which no traffic found reaches the 94-cycle bound with.
+- No run checks that the response of a DMA burst whose last beat has no strobe follows the ID's next line when that line opens first (interface specification, section Sources and lines); the verification plan, section Open points, says what the runs check of it.
 - The reset-window tests: the RW-3 case loses the flush with `clk` stopped, so a `presetn` inside the `FLUSH` write's own access is not tested, and the specification does not say how software recovers a lost flush.
 - The kit's register-file Liberty carries placeholder power (about 5.9 mW a macro at the workload). Sign-off reads a copy without it (`flow/macro_power_view.tcl`), so that each macro draws the specification's 1.5 mW. The register-file macros have a typical-only timing view and no layout, so their timing, power and IR figures are estimates.
 - Netlist simulations use unit-delay cell models, not delays.
