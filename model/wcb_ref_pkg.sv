@@ -652,7 +652,8 @@ package wcb_ref_pkg;
       if (!burst.supported) return;
       st = add_store(Cores + burst.id, burst.addr[43:5] + 39'(beat), strb, data, now, burst, beat == int'(burst.len));
       if (beat != int'(burst.len)) return;
-      // A last beat with no strobe owes its response to the ID's latest buffered line, if any.
+      // A last beat with no strobe: its response comes no earlier than the release of the ID's
+      // latest buffered line, if any. It may follow the ID's next line instead, which leaves later.
       if (st == null && pending[Cores + burst.id].size() > 0) st = pending[Cores + burst.id][$];
       burst.last_store = st;
     endfunction
