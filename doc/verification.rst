@@ -174,7 +174,8 @@ Runs
        stalled ring egress (no B while it is held). Then such a response
        owed to an open line when ``rst_n`` alone falls, and the ID's next
        line held at the ring egress after the reset with no B until it
-       leaves.
+       leaves. The same with the response owed behind the ID's closed line
+       held at the ring egress when ``rst_n`` alone falls.
    * - ``+test=apb``
      - Reset values, read and write, ``paddr[1:0]`` ignored, ``pslverr`` on
        unmapped addresses, ID, ``IDLE_TIME`` 20 and 200, ``IDLE_TIME`` 0
@@ -415,6 +416,16 @@ count kept after its grant). The axi run now sends these bursts on all
 eight IDs. ID 7 then loses the response behind a closed line and the run
 does not drain, and ID 4 hands out a credit in every cycle, so B responses
 leave before the ring has taken their lines.
+
+A lost reset of the owed count of every DMA ID at once (the reset
+assignment of the count removed from ``wcb_merge``) passed every run while
+the only case over ``rst_n`` owed its response to an open line, which keeps
+the response with the line and leaves the count at zero. The axi run now
+also lets ``rst_n`` fall while a response is owed behind a closed line held
+at the ring egress. With that reset assignment removed by hand, the axi run
+fails at this case: the count outlives the reset, and the ID's next burst
+gets its B before the ring has taken its line. This mutant is not one of the
+default draw's 30 and 20, so the figures above do not count it.
 
 The five survivors have no consequence at the ports that the specification
 bounds, or none that the runs reach:

@@ -83,3 +83,36 @@ The bench passed 14 of 14 items with ``merge_gbps`` and ``release_gbps`` at
 34.13, ``close_to_beat_cycles`` 4 and both snoop figures at 3, and coverage
 passed 3 of 3. The mutation check ran on four cores in 425 s. Order with
 seed 2 was not compared cycle by cycle on the surviving mutants.
+
+
+mutants-4
+---------
+
+A one-line fault outside the default draw passed every run: the reset
+assignment of the owed response count removed from ``wcb_merge``, for all
+eight DMA IDs at once. Verilator starts the count at zero, and the only case
+over ``rst_n`` owed its response to an open line, which keeps the response
+with the line and leaves the count at zero, so no run reset a nonzero count.
+The axi run now also lets ``rst_n`` fall while ID 6 owes a response behind
+its closed line held at the ring egress, then holds the ID's next line and
+expects no B until the ring has taken it, and one B after.
+
+The bench was built by the Verilator command of the sign-off bench check
+(its ``build.log.cmd``) on a scratch copy of the RTL with that assignment
+removed, and the axi run was started as the check starts it. With the
+testbench before the new case the run passed; with the new case it
+failed::
+
+    ERROR cycle 5863: s_axi: B for ID 6 burst at 2c580000e00 in cycle 5862 before the ring accepted the line holding its last beat
+    ERROR cycle 5960: after rst_n with a response owed behind a closed line: 1 B responses for DMA ID 6 while its line was held
+    axi: 6549 cycles of clk, 614 of pclk, 2 mismatches
+    BENCH FAIL
+
+On the RTL as committed, ``make bench NUM_CORES=8`` (sign-off lock, design,
+bench, mutants and coverage) passed 5 of 5 checks in 302 s: bench 15 of 15
+items (``merge_gbps`` and ``release_gbps`` 34.13, ``close_to_beat_cycles``
+4, both snoop figures 3), coverage 3 of 3 (100% of lines and
+branches), and the default draw 26 of 30 and 19 of 20 (survivors 0, 10, 20,
+24 and 106). The axi run took 6,549 cycles of ``clk``. This check runs the
+bench on the RTL only; the gate-level runs are not part of it.
+

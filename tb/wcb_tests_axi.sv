@@ -282,6 +282,31 @@ module wcb_tests_axi;
                      wcb_tb.dma.responses_for(id) - earlier, id));
   endtask
 
+  // A response owed with no open line of the ID, behind its closed line held
+  // at the stalled ring egress, is pending when rst_n alone falls. The reset
+  // ends the line and the response, so no B may come for the ID after it
+  // until the ID's next line, also held, has left the ring egress.
+  task automatic empty_last_beat_behind_closed_line_over_reset(int id);
+    int earlier;
+    wcb_tb.ring.out_hold = 1;
+    earlier = wcb_tb.dma.responses_for(id);
+    wcb_tb.dma.push_burst(id, {fresh_line(Cores + id), 6'd0}, 1);
+    wcb_tb.dma.push_burst(id, {fresh_line(Cores + id), 6'd0}, 0, 5, 1, 32'h0);
+    wait_dma_accepted();
+    expect_no_b(id, earlier, 20, "empty last beat behind a closed line before rst_n");
+    wcb_tb.reset_clk_domain(64, 0.37);
+    wcb_tb.wait_clk_run();
+    wcb_tb.wait_cfg_done("empty last beat behind a closed line over rst_n");
+    wcb_tb.dma.push_burst(id, {fresh_line(Cores + id), 6'd0}, 1);
+    wait_dma_accepted();
+    expect_no_b(id, earlier, 100, "after rst_n with a response owed behind a closed line");
+    wcb_tb.ring.out_hold = 0;
+    wcb_tb.drain("empty last beat behind a closed line over rst_n");
+    if (wcb_tb.dma.responses_for(id) != earlier + 1)
+      fail($sformatf("after rst_n with a response owed behind a closed line: %0d B responses for DMA ID %0d, expected 1",
+                     wcb_tb.dma.responses_for(id) - earlier, id));
+  endtask
+
   task automatic run_axi();
     unsupported_bursts();
     wrong_wlast();
@@ -295,6 +320,8 @@ module wcb_tests_axi;
     wcb_tb.check_counters("axi");
     empty_last_beat_over_reset(5);
     wcb_tb.check_counters("axi after rst_n");
+    empty_last_beat_behind_closed_line_over_reset(6);
+    wcb_tb.check_counters("axi after the second rst_n");
   endtask
 
 endmodule

@@ -6,7 +6,7 @@ Bali-WCB is the posted-write ordering and merge buffer at an I/O ring stop of a 
 
 ## Release 2.0
 
-Release 2.0 is built from RTL by the whole flow. Its design files are those of commit 2555a83, and its figures come from run `release-2.0` (`runs/release-2.0.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in the development checkout with `build/` linked to an empty folder, then `make views`, `make views-readback` and `signoff run signoff/wcb.toml --release`. `make signoff` gave **SIGNOFF PASS** (28 checks) with every own check passing. `signoff run signoff/wcb.toml --release` then gave **SIGNOFF PASS** with 29 checks, the record check 20 of 20 against the rows that `--record` wrote, and nothing pending; every figure of its report but the simulation time equals that of `make signoff`. The commits after 2555a83 add records and documents and change no input of a stage or a view; one of them rewords comments of the testbench and the reference model. The run was not repeated from a fresh clone.
+Release 2.0 is built from RTL by the whole flow. Its design files are those of commit 2555a83, and its figures come from run `release-2.0` (`runs/release-2.0.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in the development checkout with `build/` linked to an empty folder, then `make views`, `make views-readback` and `signoff run signoff/wcb.toml --release`. `make signoff` gave **SIGNOFF PASS** (28 checks) with every own check passing. `signoff run signoff/wcb.toml --release` then gave **SIGNOFF PASS** with 29 checks, the record check 20 of 20 against the rows that `--record` wrote, and nothing pending; every figure of its report but the simulation time equals that of `make signoff`. The commits after 2555a83 add records and documents and change no input of a stage or a view; one of them rewords comments of the testbench and the reference model, and a later one adds a case to the testbench's axi run (`rst_n` falling while a DMA response is owed behind a closed line; verification plan, section Results). The sign-off bench, mutants and coverage checks passed with that case on the RTL (run record `bench-mutants`, section mutants-4); release 2.0's gate-level runs ran the testbench before it. The run was not repeated from a fresh clone.
 
 What changed since release 1.1:
 
