@@ -189,6 +189,17 @@ with extracted parasitics, over both modes and all corners.
      - 0
      - 0 in the router; deck passes on 50 of 247 windows
      - 62,246 counted, 9,641 um2
+   * - ``rebuild-1362f44``
+     - 1362f44, release 2.0's design files and the testbench with the
+       axi run's owed-response reset case
+     - whole flow from a fresh clone, ``make signoff``; SIGNOFF PASS,
+       recorded and quoted figures equal to release-2.0's
+     - +5.1
+     - 0
+     - +2.9 at FF
+     - 0
+     - 0 in the router; deck passes on 50 of 247 windows
+     - 62,246 counted, 9,641 um2
 
 Power-grid trials, drop estimates on ``full-r2``'s placement and power
 (sign-off read 38.0 mV on ``VSS`` and 26.1 mV on ``VDD`` for that run):
@@ -249,7 +260,7 @@ Sign-off runs with ``--only`` on the RTL:
 Each run that decided something has a record of its own under its name
 (synth-s64, place-r2, place-r6, cts-trial1, cts-trial2, full-r1,
 cts-trial3, full-r2, bench-mutants, grid-trial1, full-r3, full-r4,
-release-1.0, eco1, release-1.1, eco2, release-2.0), and own-checks lists the
+release-1.0, eco1, release-1.1, eco2, release-2.0, rebuild-1362f44), and own-checks lists the
 bad inputs on which each own check was seen to fail. ``layout.png`` and
 ``place_congestion.png`` are from place-r6; ``full-r2_*.png`` are the final
 report's pictures of full-r2, scaled down with ImageMagick. The ``wcb``

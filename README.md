@@ -6,7 +6,7 @@ Bali-WCB is the posted-write ordering and merge buffer at an I/O ring stop of a 
 
 ## Release 2.0
 
-Release 2.0 is built from RTL by the whole flow. Its design files are those of commit 2555a83, and its figures come from run `release-2.0` (`runs/release-2.0.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in the development checkout with `build/` linked to an empty folder, then `make views`, `make views-readback` and `signoff run signoff/wcb.toml --release`. `make signoff` gave **SIGNOFF PASS** (28 checks) with every own check passing. `signoff run signoff/wcb.toml --release` then gave **SIGNOFF PASS** with 29 checks, the record check 20 of 20 against the rows that `--record` wrote, and nothing pending; every figure of its report but the simulation time equals that of `make signoff`. The commits after 2555a83 add records and documents and change no input of a stage or a view; one of them rewords comments of the testbench and the reference model, and a later one adds a case to the testbench's axi run (`rst_n` falling while a DMA response is owed behind a closed line; verification plan, section Results). The sign-off bench, mutants and coverage checks passed with that case on the RTL (run record `bench-mutants`, section mutants-4); release 2.0's gate-level runs ran the testbench before it. The run was not repeated from a fresh clone.
+Release 2.0 is built from RTL by the whole flow. Its design files are those of commit 2555a83, and its figures come from run `release-2.0` (`runs/release-2.0.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in the development checkout with `build/` linked to an empty folder, then `make views`, `make views-readback` and `signoff run signoff/wcb.toml --release`. `make signoff` gave **SIGNOFF PASS** (28 checks) with every own check passing. `signoff run signoff/wcb.toml --release` then gave **SIGNOFF PASS** with 29 checks, the record check 20 of 20 against the rows that `--record` wrote, and nothing pending; every figure of its report but the simulation time equals that of `make signoff`. The commits after 2555a83 add records and documents and change no input of a stage or a view; one of them rewords comments of the testbench and the reference model, and a later one adds a case to the testbench's axi run (`rst_n` falling while a DMA response is owed behind a closed line; verification plan, section Results). The sign-off bench, mutants and coverage checks passed with that case on the RTL (run record `bench-mutants`, section mutants-4); `make signoff NUM_CORES=12` from a fresh clone of commit 1362f44, with `build/` linked to an empty folder, rebuilt the whole flow and gave **SIGNOFF PASS** (28 checks, gate-level runs with that case included) with every figure of the `wcb` rows of `runs/signoff.csv` and every release 2.0 figure quoted here unchanged (run `rebuild-1362f44`); views, read-back and `--release` were not run on that build.
 
 What changed since release 1.1:
 
@@ -82,7 +82,7 @@ Open:
 - The kit's register-file Liberty carries placeholder power (about 5.9 mW a macro at the workload). Sign-off reads a copy without it (`flow/macro_power_view.tcl`), so that each macro draws the specification's 1.5 mW. The register-file macros have a typical-only timing view and no layout, so their timing, power and IR figures are estimates.
 - Netlist simulations use unit-delay cell models, not delays.
 - No chip top has read the views; only the read-back sessions have.
-- Release 2.0 was built once, in the development checkout; no fresh clone has built it.
+- The hand-off views, their read-back and the `--release` run come from release 2.0's build in the development checkout; the fresh-clone rebuild (run `rebuild-1362f44`) ran `make signoff` only.
 
 ## Tools
 
